@@ -27,7 +27,7 @@ define run
 endef
 
 .PHONY: ci bench lane-bench synth cells floorplan pdn place early floorplan-check clean-flow FORCE \
-    cts route final gds views clock-check
+    cts route eco final gds views clock-check
 
 ci: bench lane-bench place early floorplan-check scan-sim xcheck
 
@@ -129,25 +129,33 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place.md5
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/quelea_chip.lef
 
-$(BUILD)/stamps/cts.md5: $(BUILD)/3_place.odb $(SDC) flow/config.tcl flow/open.tcl flow/cts.tcl flow/repair.tcl
+$(BUILD)/stamps/cts.md5: $(BUILD)/3_place.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/cts.tcl flow/repair.tcl
 $(BUILD)/stamps/groute.md5: $(BUILD)/4_cts.odb $(SDC) flow/config.tcl flow/open.tcl flow/groute.tcl flow/route_layers.tcl \
     flow/congestion_map.tcl flow/congestion_image.py
-$(BUILD)/stamps/droute.md5: $(BUILD)/5_1_grt.odb $(SDC) flow/config.tcl flow/open.tcl flow/droute.tcl
-$(BUILD)/stamps/final.md5: $(BUILD)/5_2_route.odb $(SDC) flow/config.tcl flow/open.tcl flow/finish.tcl flow/routed_image.py
+$(BUILD)/stamps/droute.md5: $(BUILD)/5_1_grt.odb $(SDC) flow/config.tcl flow/open.tcl flow/droute.tcl flow/antennas.tcl
+$(BUILD)/stamps/eco.md5: $(BUILD)/5_2_route.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/extract.tcl \
+    flow/route_layers.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl
+$(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb $(SDC) flow/config.tcl flow/open.tcl flow/extract.tcl flow/finish.tcl \
+    flow/routed_image.py
 $(BUILD)/stamps/gds.md5: $(BUILD)/6_final.def flow/config.tcl flow/gds.py
 $(BUILD)/stamps/views.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SDC) flow/config.tcl flow/open.tcl flow/views.tcl
 
-# the tree, then timing repair one corner a session
+# the tree, then timing repair one mode and corner a session
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.md5
 	$(call run,4_1_tree,$(OPENROAD) flow/cts.tcl)
-	$(call run,4_2_repair_slow,REPAIR_CORNER=slow REPAIR_INPUT=4_1_tree.odb REPAIR_OUTPUT=4_2_repair_slow.odb \
-	    $(OPENROAD) flow/repair.tcl)
-	$(call run,4_3_repair_fast,REPAIR_CORNER=fast REPAIR_INPUT=4_2_repair_slow.odb REPAIR_OUTPUT=4_cts.odb \
-	    $(OPENROAD) flow/repair.tcl)
+	$(call run,4_2_repair_slow,REPAIR_MODE=func REPAIR_CORNER=slow REPAIR_INPUT=4_1_tree.odb \
+	    REPAIR_OUTPUT=4_2_repair_slow.odb $(OPENROAD) flow/repair.tcl)
+	$(call run,4_3_repair_fast,REPAIR_MODE=func REPAIR_CORNER=fast REPAIR_INPUT=4_2_repair_slow.odb \
+	    REPAIR_OUTPUT=4_3_repair_fast.odb $(OPENROAD) flow/repair.tcl)
+	$(call run,4_4_repair_shift_slow,REPAIR_MODE=shift REPAIR_CORNER=slow REPAIR_INPUT=4_3_repair_fast.odb \
+	    REPAIR_OUTPUT=4_4_repair_shift_slow.odb $(OPENROAD) flow/repair.tcl)
+	$(call run,4_5_repair_shift_fast,REPAIR_MODE=shift REPAIR_CORNER=fast REPAIR_INPUT=4_4_repair_shift_slow.odb \
+	    REPAIR_OUTPUT=4_cts.odb $(OPENROAD) flow/repair.tcl)
 
 # insertion delay and skew per domain on the routed chip with its extracted parasitics; the check
 # must also fail on the placed database, whose clocks are still ideal
@@ -170,6 +178,22 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/groute.md5
 
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/droute.md5
 	$(call run,5_2_route,$(OPENROAD) flow/droute.tcl)
+
+# the last repairs on the routed database, one mode and corner a session with the parasitics of its
+# wires, then one session that legalizes the new cells and reroutes the touched nets
+ECO_SESSIONS := func_slow func_fast shift_slow shift_fast
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
+	$(call run,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run,5_3_eco_func_slow,ECO_MODE=func ECO_CORNER=slow ECO_INPUT=5_2_route.odb \
+	    ECO_OUTPUT=5_3_eco_func_slow.odb $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_func_fast,ECO_MODE=func ECO_CORNER=fast ECO_INPUT=5_3_eco_func_slow.odb \
+	    ECO_OUTPUT=5_3_eco_func_fast.odb $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_shift_slow,ECO_MODE=shift ECO_CORNER=slow ECO_INPUT=5_3_eco_func_fast.odb \
+	    ECO_OUTPUT=5_3_eco_shift_slow.odb $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_shift_fast,ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=5_3_eco_shift_slow.odb \
+	    ECO_OUTPUT=5_3_eco_shift_fast.odb $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_route,ECO_INPUT=5_3_eco_shift_fast.odb \
+	    ECO_TOUCHED="$(foreach session,$(ECO_SESSIONS),5_3_eco_$(session)_touched.txt)" $(OPENROAD) flow/eco_route.tcl)
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 	@test -f $@
@@ -198,14 +222,26 @@ $(BUILD)/views/quelea_chip.lef: $(BUILD)/stamps/views.md5
 	$(call run,7_views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	cp $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.gds
 
+# bus plan and board sheet figures, one session a corner; the placed database, which has no wires,
+# must fail
+.PHONY: bus-report
+bus-report: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	! BUS_REPORT_DB=$(BUILD)/3_place.odb $(OPENROAD) tests/bus_report.tcl > $(BUILD)/logs/bus_report_bad.log 2>&1
+	for corner in slow fast; do \
+	    BUS_REPORT_CORNER=$$corner BUS_REPORT_OUT=$(BUILD)/reports/bus_report_$$corner.txt \
+	    $(OPENROAD) tests/bus_report.tcl > $(BUILD)/logs/bus_report_$$corner.log 2>&1 || exit 1; done
+
 clean-flow:
 	rm -rf $(BUILD)
 
-# the whole sign-off on the final database, then the project's own checks that it does not make
+# the whole sign-off on the final database, then the project's own checks that it does not make;
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.lef
 	signoff run signoff/quelea.toml -j $(THREADS) -D synth=$(BUILD)/synth.v -D final=$(BUILD)/6_final.odb \
-	    -D gds=$(BUILD)/6_final.gds --out $(BUILD)/signoff
+	    -D gds=$(BUILD)/6_final.gds --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim xcheck GATE_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) clock-check
 	openroad -python -no_splash -no_init tests/check_floorplan.py $(BUILD)/6_final.odb

@@ -85,11 +85,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 # rst_n is timed against spi_sclk at the spi flops and against clk at the
 # core reset synchronizer. the two cross terms, and the rx_clk reset
 # synchronizer that takes rst_n asynchronously, are bounded instead. the bound
-# leaves 5 ns after the 20 ns budget against spi_sclk and keeps the assertion
-# well inside the 100 ns minimum reset
-set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks rx_clk]
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks spi_sclk] -through [get_ports rst_n] -to [get_clocks clk]
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports rst_n] -to [get_clocks spi_sclk]
+# leaves 10 ns after the 20 ns budget against spi_sclk, which holds the delay
+# cells that removal in shift needs on the way to the receive synchronizer at
+# the far corner, and keeps the assertion well inside the 100 ns minimum reset
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks rx_clk]
+set_max_delay 30.0 -ignore_clock_latency -from [get_clocks spi_sclk] -through [get_ports rst_n] -to [get_clocks clk]
+set_max_delay 30.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports rst_n] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -through [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -through [get_ports rst_n] -to [get_clocks spi_sclk]

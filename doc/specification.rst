@@ -531,9 +531,17 @@ Port budgets count from the clock pin of their interface.
      - ``test_mode`` = 0, ``scan_en`` = 0
      - all four clocks at their functional periods
    * - shift
-     - ``test_mode`` = 1
-     - ``clk`` at 20 MHz drives every domain, ``scan_en`` free so that shift and capture
-       paths are both timed, every port 40% of the test period in and out
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` at 20 MHz drives every domain, the scan data checks and the resets are timed,
+       every port 40% of the test period in and out
+
+Capture is not a mode of its own. With ``scan_en`` held at 1 the timer would still check the
+functional data inputs of the scan flip-flops, so ``shift`` switches those checks off, as
+``func`` does the scan data checks. The functional paths are timed in ``func`` only, at the
+functional clocks, and a capture pulse at 20 MHz has more time than those. Hold of capture paths
+from the inputs, and between domains that share ``clk`` only in test mode (the receive FIFO and
+the SPI handshakes), is not timed, so a tester must hold its inputs steady around the capture
+pulse.
 
 In test mode the three clock muxes give the receive domain, the SPI domain and the event
 output registers the ``clk`` pad. All flip-flops are then on scan chains clocked from one

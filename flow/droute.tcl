@@ -15,28 +15,8 @@ set drc_report $reports/5_2_route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $build_dir/5_2_maze.log -droute_end_iter 64 \
     -drc_report_iter_step 10 -verbose 1
 
-# antenna repair needs room for its diodes, and reruns the router on the nets it touched
-for {set round 0} {$round < 5 && [check_antennas -report_file $reports/5_2_antennas_$round.txt] > 0} {incr round} {
-    remove_fillers
-    repair_antennas -iterations 3 -ratio_margin 20
-    filler_placement $fill_cells
-    check_placement
-    global_connect
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $reports/5_2_antennas.txt
-
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $channel
-}
-puts "router violations: $violations"
+set antenna_reports $reports/5_2_antennas
+source flow/antennas.tcl
 set report [open $reports/5_2_route_summary.txt w]
 puts $report "router violations $violations"
 close $report

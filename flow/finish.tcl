@@ -1,5 +1,5 @@
 source flow/config.tcl
-set stage_input 5_2_route.odb
+set stage_input 5_3_eco.odb
 source flow/open.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -17,28 +17,8 @@ write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
 
-# parasitics
-# The extraction rules hold one nominal corner. The slow and fast views scale its capacitance by the
-# rules' spread of 12% either way.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/6_final_typ.spef
-
-set spread {slow 1.12 fast 0.88}
-set channel [open $build_dir/6_final_typ.spef]
-set nominal [read $channel]
-close $channel
-foreach corner $corners {
-    set scaled [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT [dict get $spread $corner] PF"]
-    if {$scaled eq $nominal} {
-        error "the extracted SPEF has no capacitance unit of 1 PF"
-    }
-    set channel [open $build_dir/6_final_$corner.spef w]
-    puts -nonewline $channel $scaled
-    close $channel
-    read_spef -corner $corner $build_dir/6_final_$corner.spef
-}
+set spef_prefix $build_dir/6_final
+source flow/extract.tcl
 
 # timing with extracted parasitics
 # Both corners share this session, so a divided or forwarded clock takes the slow corner's latency

@@ -52,7 +52,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 }
 
 # repair on the global routes
-# Only setup is repaired here, with both corners loaded. Hold was repaired one corner a session after
+# Only setup is repaired here, with both corners loaded, and the hold buffers stay. Hold was repaired one corner a session after
 # the tree, and two corners in one session would show false hold misses on the divided clock.
 # The long bank buses extract at up to three times their estimated capacitance, so the design rules
 # are held here with half their limit to spare and every wire over 600 um is buffered.
@@ -63,7 +63,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

@@ -6,15 +6,24 @@ set corners [list $::env(REPAIR_CORNER)]
 set stage_input $::env(REPAIR_INPUT)
 source flow/open.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
+set mode $::env(REPAIR_MODE)
+if {$mode eq "func"} {
+    read_sdc $sdc_func
+} else {
+    read_sdc constraints/shift.sdc
+}
 estimate_parasitics -placement
 
 set stage [file rootname $::env(REPAIR_OUTPUT)]
 set hold_before [llength [get_cells -quiet hold*]]
-if {$::env(REPAIR_CORNER) eq "slow"} {
+if {$mode eq "func" && $::env(REPAIR_CORNER) eq "slow"} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
+
 # the margin covers the hold that the srams and the spi inputs lost between estimate and extraction
+# In shift the receive inputs and scan_en meet the test clock late in its tree, and scan paths
+# between neighbours have no logic, so those get their delay here. The func sessions come first,
+# because this one sees only the test clock and would not notice a receive path losing setup.
 repair_timing -hold -hold_margin 0.1 -verbose
 
 # A delay cell that lands on a long trunk drives it with a slew of several nanoseconds, so the
@@ -27,7 +36,7 @@ global_connect
 estimate_parasitics -placement
 set scene [sta::find_scene $::env(REPAIR_CORNER)]
 set report [open $reports/${stage}_timing.txt w]
-puts $report [format "%s corner, estimated from placement" $::env(REPAIR_CORNER)]
+puts $report [format "%s mode, %s corner, estimated from placement" $mode $::env(REPAIR_CORNER)]
 puts $report [format "setup worst slack %.3f ns, tns %.3f ns" [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
     [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
 puts $report [format "hold worst slack %.3f ns, tns %.3f ns" [expr {1e9 * [sta::worst_slack_scene $scene min]}] \

@@ -37,6 +37,7 @@ class Layout:
         self.tech = block.getDb().getTech()
         self.dbu = block.getDbUnitsPerMicron()
         self.insts = list(block.getInsts())
+        self.routed = any(net.getWire() is not None for net in block.getNets())
 
     def um(self, value):
         return value / self.dbu
@@ -99,13 +100,15 @@ def check_utilization(layout, settings):
     cell_um2 = sum(layout.area_um2(inst.getBBox()) for inst in layout.cells())
     macro_um2 = sum(layout.area_um2(inst.getBBox()) for inst in layout.macros())
     percent = 100 * (cell_um2 + macro_um2) / core_um2
-    if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+    if not layout.routed and abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         problems.append(f"{percent:.1f}% lies outside {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g}%")
     target = setting(settings, "utilization", problems)
     if target is not None and abs(float(target) * 100 - UTILIZATION_PCT) > 1e-6:
         problems.append(f"the flow sizes the core for {float(target) * 100:g}%, not {UTILIZATION_PCT:g}%")
     text = (f"{percent:.1f}% = (cells {cell_um2 / 1e6:.3f} + macros {macro_um2 / 1e6:.3f} mm2) "
             f"over a core of {core_um2 / 1e6:.3f} mm2")
+    if layout.routed:
+        text += "; routed, with the tree and repair buffers, so only the placed database is held to the target"
     return not problems, "; ".join([text] + problems)
 
 
@@ -245,6 +248,69 @@ def check_layers(layout, settings):
     return True, f"signals on {value}"
 
 
+def inside(box, outer):
+    return (outer.xMin() <= box.xMin() and box.xMax() <= outer.xMax()
+            and outer.yMin() <= box.yMin() and box.yMax() <= outer.yMax())
+
+
+def wire_levels(net):
+    wire = net.getWire()
+    if wire is None:
+        return set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    levels = set()
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return levels
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            levels.add(decoder.getLayer().getRoutingLevel())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            levels.update((via.getTopLayer().getRoutingLevel(), via.getBottomLayer().getRoutingLevel()))
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            levels.update((via.getTopLayer().getRoutingLevel(), via.getBottomLayer().getRoutingLevel()))
+
+
+# A port of the chip is its bond pad, whose metal stack reaches TopMetal2. Port shapes above the
+# top signal layer are allowed only on the bond pad of the same net, and wires not at all.
+def check_ports(layout, settings):
+    top = layout.tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    pads = {}
+    for inst in layout.insts:
+        if inst.getMaster().getName().startswith("bondpad"):
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    pads.setdefault(iterm.getNet().getName(), []).append(inst.getBBox())
+    problems = []
+    high = 0
+    for bterm in layout.block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = bterm.getNet()
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getRoutingLevel() <= top:
+                    continue
+                high += 1
+                if not any(inside(box, pad) for pad in pads.get(net.getName() if net else "", [])):
+                    problems.append(f"port {bterm.getName()} has a {layer.getName()} shape off its bond pad")
+    wired = 0
+    for net in layout.block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        levels = wire_levels(net)
+        wired += bool(levels)
+        if levels and max(levels) > top:
+            problems.append(f"net {net.getName()} is routed above {TOP_SIGNAL_LAYER}")
+    if problems:
+        return False, f"{len(problems)} problems, first {problems[0]}"
+    return True, f"{wired} routed signal nets end on {TOP_SIGNAL_LAYER} or lower, {high} port shapes above it lie on bond pads"
+
+
 def driver(net):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
@@ -310,6 +376,7 @@ CHECKS = {
     "macros": check_macros,
     "layers": check_layers,
     "chains": check_chains,
+    "ports": check_ports,
 }
 
 

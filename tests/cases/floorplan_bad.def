@@ -16,4 +16,13 @@ COMPONENTS 5 ;
 - u_pad_rx_data_17.u_pad sg13g2_IOPadIn + FIXED ( 2500000 1400000 ) N ;
 END COMPONENTS
 
+PINS 1 ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL
+  + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1400000 2740000 ) N ;
+END PINS
+
+NETS 1 ;
+- clk ( PIN clk ) ;
+END NETS
+
 END DESIGN

@@ -1,0 +1,73 @@
+source flow/config.tcl
+set stage_input $::env(ECO_INPUT)
+source flow/open.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# what the repair sessions touched
+set moving {}
+set touched {}
+foreach name $::env(ECO_TOUCHED) {
+    set channel [open $build_dir/$name]
+    foreach line [split [read $channel] "\n"] {
+        switch -- [lindex $line 0] {
+            cells { foreach cell [lrange $line 1 end] { dict set moving $cell 1 } }
+            nets { foreach net [lrange $line 1 end] { dict set touched $net 1 } }
+        }
+    }
+    close $channel
+}
+
+source flow/route_layers.tcl
+remove_fillers
+global_route -start_incremental
+
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# The touched nets lose their wires. Their pins were changed in earlier sessions, which the
+# incremental global router did not see, so one pin of each is connected again to mark the net.
+set rerouted 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+        error "touched net $name has no instance pin to mark it for rerouting"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    incr rerouted
+}
+puts "eco: [dict size $moving] cells legalized, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+set drc_report $reports/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+
+set antenna_reports $reports/5_3_eco_antennas
+source flow/antennas.tcl
+set report [open $reports/5_3_eco_route.txt w]
+puts $report "cells legalized [dict size $moving], nets rerouted $rerouted, router violations $violations"
+close $report
+write_db $build_dir/5_3_eco.odb
