@@ -216,8 +216,8 @@ Board timing sheet
 ------------------
 
 Every budget counts from the rising edge of the interface's clock at the chip's clock pin.
-The chip column is filled in from the first full layout pass at the slow and fast corners,
-which has not been run.
+The chip column gives run r08 at the slow and fast corners (``make bus-report``), slow first.
+Its times include the board driver that the constraints model at each input (0.2 to 0.3 ns).
 
 .. list-table:: Receive bus, reference ``rx_clk`` rising at the chip
    :header-rows: 1
@@ -225,23 +225,23 @@ which has not been run.
 
    * - parameter
      - budget
-     - chip, first full pass
+     - chip, r08
    * - ``rx_clk`` period
      - 10.0 ns or more
      -
    * - sensor output and board skew, data, ``rx_valid`` and ``rx_frame`` settled at the pins
        after the edge
      - 6.5 ns at most
-     -
+     - setup slack 3.08 ns, 3.19 ns
    * - sensor output and board skew, earliest change at the pins after the edge
      - 1.5 ns at least
-     -
+     - hold slack 0.43 ns, 1.01 ns
    * - chip share for pad, wire and clock skew
      - 3.5 ns
-     - setup slack, hold slack
-   * - ``rx_clk`` insertion to the capture registers
+     - 0.43 ns and 3.08 ns left at the slow corner
+   * - ``rx_clk`` insertion to the capture registers, after the pad
      - under about 1.3 ns
-     -
+     - 1.12 to 1.17 ns, 0.48 to 0.51 ns (1.54 to 1.59 ns, 0.65 to 0.68 ns from the pin)
 
 .. list-table:: Event bus, reference ``ev_clk`` rising at the chip
    :header-rows: 1
@@ -249,27 +249,27 @@ which has not been run.
 
    * - parameter
      - budget
-     - chip, first full pass
+     - chip, r08
    * - ``ev_clk`` period
      - 16.667 ns
      -
    * - chip, ``ev_data`` and ``ev_valid`` settled at the pins after the edge
      - 9.167 ns at most
-     - latest data-to-clock skew
+     - latest data-to-clock skew 2.16 ns, 0.84 ns
    * - board, data trace plus receiver setup less clock trace
      - 7.5 ns at most
      -
    * - board, data trace less receiver hold less clock trace
      - 1.0 ns at least
-     - earliest data-to-clock skew
+     - earliest data-to-clock skew 0.01 ns, -0.21 ns
    * - load on each output
      - 8 pF at most
-     -
+     - 8 pF in the constraints
 
 The chip is checked against the minimum of 1.0 ns, which lets its data change as early as
 1.0 ns before ``ev_clk`` at the pins. The data are launched by the clock that drives the
-``ev_clk`` pad, so they are expected to change after ``ev_clk``. The skew measured on the
-routed chip goes into the chip column, and a board may use it in place of the 1.0 ns.
+``ev_clk`` pad, but at the fast corner they change up to 0.21 ns before ``ev_clk`` at the pins.
+A board may use the measured skews in place of the 1.0 ns.
 
 .. list-table:: SPI and reset, reference ``spi_sclk`` at the chip
    :header-rows: 1
@@ -277,7 +277,7 @@ routed chip goes into the chip column, and a board may use it in place of the 1.
 
    * - parameter
      - budget
-     - chip, first full pass
+     - chip, r08
    * - ``spi_sclk`` period
      - 50 ns or more
      -
@@ -286,10 +286,10 @@ routed chip goes into the chip column, and a board may use it in place of the 1.
      -
    * - host, ``spi_miso`` wire and setup before the sampling edge
      - 20 ns at most
-     - ``spi_miso`` latest clock-to-output
+     - ``spi_miso`` latest clock-to-output 7.62 ns, 3.15 ns
    * - host, ``spi_miso`` hold after the sampling edge
      - under the chip's earliest clock-to-output
-     - ``spi_miso`` earliest clock-to-output
+     - ``spi_miso`` earliest clock-to-output 6.51 ns, 2.48 ns
    * - ``rst_n`` low
      - 100 ns at least
      -
@@ -311,11 +311,16 @@ chains shift from ``rx_data[7:0]`` to ``ev_data[7:0]`` while ``scan_en`` is 1. T
 ``rst_n`` high during shift. ``ev_clk`` then carries ``clk``. Every port has 40% of the test
 period for its input and output delay.
 
+Only shift is timed in test mode. For a capture pulse (``scan_en`` at 0) the functional paths
+have more time than in func, but hold from the inputs and between the domains that share
+``clk`` only in test mode is not checked. The tester must hold every input steady from one test
+period before the capture pulse to one test period after it.
+
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them has been built yet.
+``make views`` builds every view from a clean checkout into ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1

@@ -1095,41 +1095,50 @@ Bus plan
 
 The bus plan records each bus between a lane and its banks and between the lanes and the
 classifier. The route, stations and layers are planned. Repeaters, routed length and worst
-slack at the slow corner are filled in from the first full layout pass, which has not been
-run.
+setup slack at the slow corner come from run r08 (``make bus-report``). Repeaters are the
+buffers and inverters that the flow placed on the bus, with delay cells in brackets. The
+length is the longest routed chain from a launching register to a capturing one.
 
 =======================  =====================  =============================  =====  =========  ==========  =========
 bus                      route                  stations                       wires  repeaters  length, mm  slack, ns
 =======================  =====================  =============================  =====  =========  ==========  =========
-lane 0 to ``u_bank0_0``  band, N1 pin edge      none                           84
-``u_bank0_0`` to lane 0  N1 pin edge, band      E2 at the bank, OR in the gap  64
-lane 0 to ``u_bank0_1``  band, N1 pin edge      none                           84
-``u_bank0_1`` to lane 0  N1 pin edge, band      E2 at the bank, OR in the gap  64
-lane 0 to ``u_bank0_2``  gap, channel of N2     none                           84
-``u_bank0_2`` to lane 0  channel of N2, gap     E2 at the bank, OR in the gap  64
-lane 0 to ``u_bank0_3``  gap, channel of N2     none                           84
-``u_bank0_3`` to lane 0  channel of N2, gap     E2 at the bank, OR in the gap  64
-lane 0 to ``u_bank0_4``  gap, channel of N3     none                           84
-``u_bank0_4`` to lane 0  channel of N3, gap     E2 at the bank, OR in the gap  64
-lane 0 to ``u_bank0_5``  gap, channel of N3     none                           84
-``u_bank0_5`` to lane 0  channel of N3, gap     E2 at the bank, OR in the gap  64
-lane 1 to ``u_bank1_0``  band, S1 pin edge      none                           84
-``u_bank1_0`` to lane 1  S1 pin edge, band      E2 at the bank, OR in the gap  64
-lane 1 to ``u_bank1_1``  band, S1 pin edge      none                           84
-``u_bank1_1`` to lane 1  S1 pin edge, band      E2 at the bank, OR in the gap  64
-lane 1 to ``u_bank1_2``  gap, channel of S2     none                           84
-``u_bank1_2`` to lane 1  channel of S2, gap     E2 at the bank, OR in the gap  64
-lane 1 to ``u_bank1_3``  gap, channel of S2     none                           84
-``u_bank1_3`` to lane 1  channel of S2, gap     E2 at the bank, OR in the gap  64
-lane 1 to ``u_bank1_4``  gap, channel of S3     none                           84
-``u_bank1_4`` to lane 1  channel of S3, gap     E2 at the bank, OR in the gap  64
-lane 1 to ``u_bank1_5``  gap, channel of S3     none                           84
-``u_bank1_5`` to lane 1  channel of S3, gap     E2 at the bank, OR in the gap  64
-lane 0 to classifier     band                   event queue at the lane        45
-lane 1 to classifier     band                   event queue at the lane        45
-receive pads to FIFO     west and south strips  capture register at the pad    38
+lane 0 to ``u_bank0_0``  band, N1 pin edge      none                           84     154 (11)   1.21        +4.99
+``u_bank0_0`` to lane 0  N1 pin edge, band      E2 at the bank, OR in the gap  64     53         1.92        +5.36
+lane 0 to ``u_bank0_1``  band, N1 pin edge      none                           84     189 (2)    1.69        +4.90
+``u_bank0_1`` to lane 0  N1 pin edge, band      E2 at the bank, OR in the gap  64     163        2.12        +5.45
+lane 0 to ``u_bank0_2``  gap, channel of N2     none                           84     265 (11)   2.59        +4.18
+``u_bank0_2`` to lane 0  channel of N2, gap     E2 at the bank, OR in the gap  64     3          1.09        +5.41
+lane 0 to ``u_bank0_3``  gap, channel of N2     none                           84     273 (2)    2.70        +4.26
+``u_bank0_3`` to lane 0  channel of N2, gap     E2 at the bank, OR in the gap  64     50         1.08        +5.05
+lane 0 to ``u_bank0_4``  gap, channel of N3     none                           84     318 (11)   2.90        +4.81
+``u_bank0_4`` to lane 0  channel of N3, gap     E2 at the bank, OR in the gap  64     32         1.68        +3.62
+lane 0 to ``u_bank0_5``  gap, channel of N3     none                           84     320 (2)    3.13        +4.28
+``u_bank0_5`` to lane 0  channel of N3, gap     E2 at the bank, OR in the gap  64     80         2.04        +3.60
+lane 1 to ``u_bank1_0``  band, S1 pin edge      none                           84     227 (3)    3.54        +4.60
+``u_bank1_0`` to lane 1  S1 pin edge, band      E2 at the bank, OR in the gap  64     56         2.04        +5.59
+lane 1 to ``u_bank1_1``  band, S1 pin edge      none                           84     250 (2)    1.95        +4.39
+``u_bank1_1`` to lane 1  S1 pin edge, band      E2 at the bank, OR in the gap  64     168        2.30        +5.26
+lane 1 to ``u_bank1_2``  gap, channel of S2     none                           84     249 (3)    2.96        +3.84
+``u_bank1_2`` to lane 1  channel of S2, gap     E2 at the bank, OR in the gap  64     9 (2)      1.33        +5.67
+lane 1 to ``u_bank1_3``  gap, channel of S2     none                           84     275 (2)    2.17        +4.02
+``u_bank1_3`` to lane 1  channel of S2, gap     E2 at the bank, OR in the gap  64     54         2.19        +5.37
+lane 1 to ``u_bank1_4``  gap, channel of S3     none                           84     297 (3)    3.09        +4.67
+``u_bank1_4`` to lane 1  channel of S3, gap     E2 at the bank, OR in the gap  64     43         1.87        +4.72
+lane 1 to ``u_bank1_5``  gap, channel of S3     none                           84     326 (2)    3.01        +4.09
+``u_bank1_5`` to lane 1  channel of S3, gap     E2 at the bank, OR in the gap  64     88         2.37        +4.38
+lane 0 to classifier     band                   event queue at the lane        45     196        1.09        +3.07
+lane 1 to classifier     band                   event queue at the lane        45     202        1.09        +3.19
+receive pads to FIFO     west and south strips  capture register at the pad    38     178 (8)    3.61        +3.08
 =======================  =====================  =============================  =====  =========  ==========  =========
 
 A lane-to-bank bus carries the read row and the write row (9 bits each), the 64 write data
 bits and the bank's read and write enables. The write and row wires are shared by the six
 banks of a lane and branch off the trunk in the gap. All buses use Metal2 to Metal5.
+
+Because the lanes run in lockstep, synthesis keeps one copy of the row, write-row and bank
+enable registers, and of the banks' read-pending registers, for both lanes. The copies sit in
+``u_lane1`` and the lane 1 banks, so lane 0's banks take their row and enables from lane 1's
+registers. Every bus still has more than 3.6 ns of slack. The classifier buses have no
+boundary of 45 wires in the netlist, because the queue's read mux is merged into the logic
+around it, so their repeater count covers every net from the 344 queue registers to the
+classifier.

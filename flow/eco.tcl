@@ -59,6 +59,38 @@ if {$corner eq "slow"} {
         unset_case_analysis [get_ports scan_en]
     }
     repair_design -slew_margin 10 -cap_margin 10
+
+    # The resizer judges its nets by estimates, since the parasitics here come from a SPEF, and
+    # misses a long routed wire. Each buffer or inverter that the timer still sees over a slew or
+    # capacitance limit is sized up instead, pads aside.
+    report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_drv_before.txt
+    set channel [open $reports/${stage}_drv_before.txt]
+    set sized {}
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name] || [string match u_pad_* $name]} {
+            continue
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {[dict exists $sized [get_full_name $inst]] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
+            continue
+        }
+        set index [lsearch {1 2 4 8 16} $size]
+        if {$index < 0 || $index == 4} {
+            continue
+        }
+        replace_cell $inst ${family}_[lindex {1 2 4 8 16} [expr {$index + 1}]]
+        dict set sized [get_full_name $inst] $master
+    }
+    close $channel
+    puts $report "sized up over their limits: [dict size $sized] ([join [dict keys $sized] { }])"
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.txt
     if {$mode eq "shift"} {
         set_case_analysis 1 [get_ports scan_en]

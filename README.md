@@ -55,8 +55,10 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make synth` | synthesis, `build/flow/synth.v` and the cell count |
 | `make cells` | the lane, a bank and a queue synthesized alone, totals for 1 to 3 lanes |
 | `make floorplan pdn place` | pads, macros, power grid and placement, `build/flow/3_place.odb` |
-| `make cts route final gds views` | clock trees, routing, fill, GDS and hand-off views in `build/flow/views` |
-| `make signoff` | the whole `signoff run` on the final database, then scan shift, four-state reset, clock tree, floorplan and current-density checks |
+| `make cts route` | clock trees with hold repair in func and shift, global and detailed routing |
+| `make eco final gds views` | the ECO stage on the routed database, fill, GDS and hand-off views in `build/flow/views` |
+| `make signoff` | the whole `signoff run` on the final database, then scan shift, four-state reset, clock tree, floorplan and current-density checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make bus-report` | bus plan and board timing figures of the final database at the slow and fast corners |
 | `make scan-sim xcheck` | scan shift through all chains and the four-state reset simulation on a gate netlist |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make lane-bench` | the lane and its banks with the kit's SRAM model |
