@@ -12,8 +12,8 @@ and 120 MHz out, the sustained rate with lanes busy 5 cycles in 6, the SRAM read
 current density at about 75 mA.
 
 A run named in the last column is a run of the top-level testbench (``+test=NAME``) unless the
-lane bench is named. A row that names the first full pass is covered by a check of the first
-full layout pass, which has not been run yet.
+lane bench is named. A row that names the first full pass is covered by a check of the layout
+runs r05 to r08, which the row names.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,9 @@ full layout pass, which has not been run yet.
      - serious
      - Launch on the rising edge after the host's sample, which gives a whole period.
      - first full pass: ``spi_miso`` output timing in func at the slow and fast corners, and
-       the host hold time in the board timing sheet. Run r05 (unscanned layout): setup and
-       hold of the SPI ports met at the slow, typical and fast corners.
+       the host hold time in the board timing sheet. Runs r05 and r08: setup and hold of the
+       SPI ports met at the slow, typical and fast corners; r08 gives a clock-to-output of
+       6.51 to 7.62 ns at the slow corner.
    * - 4
      - With 11-bit sums and a 7-bit duration, a 40-frame pulse at 60 and 36 counts over the
        baseline overflows the sums with no flag, and a 300-frame pulse stops the duration but
@@ -76,7 +77,7 @@ full layout pass, which has not been run yet.
        the datapath reset are blocked.
      - first full pass: scan shift simulation through all eight chains on the final netlist,
        with patterns that load 0 into every reset synchronizer (``make scan-sim``). Passes on
-       the placed netlist in CI; the final netlist is open.
+       the placed netlist in CI and on the final netlist of r08.
    * - 7
      - Enable at beat 1,000 writes beats 1,000 to 3,071 fresh, and the next frame reads
        power-up words for beats 0 to 999. From an all-ones fill that gives about 2,000 false
@@ -104,7 +105,8 @@ full layout pass, which has not been run yet.
      - The event output registers run on the divided clock that also drives the ``ev_clk``
        pad.
      - first full pass: ``ev_data`` and ``ev_valid`` output timing in func at the slow and
-       fast corners. Run r05: met at the slow, typical and fast corners.
+       fast corners. Runs r05 and r08: met at the slow, typical and fast corners, with a
+       data-to-clock skew of -0.21 to 2.16 ns at the pins (r08).
    * - 10
      - A fresh word has no noise estimate, so the thresholds equal the baseline and about half
        the wells open a pulse after enable.
@@ -138,8 +140,8 @@ full layout pass, which has not been run yet.
      - minor
      - The macros are clocked about 0.7 ns ahead of the registers.
      - first full pass: hold at both corners after clock tree synthesis, and the count of hold
-       buffers. Run r05: 570 hold buffers; hold on ``A_DIN`` still misses by 0.29 ns at the
-       slow corner, listed as open.
+       buffers. Run r05: 570 hold buffers, hold on ``A_DIN`` missed by 0.29 ns. Run r08: 664
+       hold cells in func and shift together, hold met at every corner in both modes.
    * - 15
      - The state word has no room to mark sums that have stopped. A pulse whose early sum
        stops at 1,020 on a residual of +10 adds the next frame's -5 again, so the sums no
@@ -174,5 +176,6 @@ full layout pass, which has not been run yet.
      - ``u_ev_clk_mux`` after the divider gives the output registers and the ``ev_clk`` pad
        the ``clk`` pad in test mode.
      - first full pass: scan shift simulation through all eight chains, and shift-mode timing
-       of the event output registers. ``make scan-sim`` passes on the placed netlist, and the
-       registers run on ``clk`` in test mode (registers run of the testbench).
+       of the event output registers. ``make scan-sim`` passes on the placed and final
+       netlists, the registers run on ``clk`` in test mode (registers run of the testbench),
+       and shift timing is met at every corner in r08.

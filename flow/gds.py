@@ -95,9 +95,13 @@ for size, active, poly_width, poly_height, step_x, step_y in ((
 print("active and poly fill done")
 
 # metal fill
-# Squares of 3.5 um on a 5 um pitch fill the open areas, and 1 um squares 0.6 um apart fill what is
-# left between the wires, 0.42 um clear of any metal. The kit's own filler spaces its small squares
-# 1.5 to 2 um apart, which leaves some 800 um windows over the logic band under 25%.
+# Squares of 3.5 um on a 5 um pitch fill the open areas, and 1 um squares 0.45 um apart fill what
+# is left between the wires, 0.42 um clear of any metal. The kit's own filler spaces its small
+# squares 1.5 to 2 um apart, which leaves some 800 um windows over the logic band under 25%.
+# Every pass fills on a raster from the die's origin. Without it each polygon gets its own
+# origin, which puts squares off the 5 nm grid and the squares of neighbouring polygons closer
+# than 0.42 um (MxFil.b). On one raster Metal2 fell to 22% in the band, so the small squares
+# get a second raster, offset by half a pitch, in what the first one leaves.
 def recursive(name_or_pair):
     number, datatype = name_or_pair
     index = layout.find_layer(number, datatype)
@@ -114,9 +118,13 @@ for name, number in METALS.items():
     small.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, 1 * um, 1 * um))
     left = pya.Region()
     region.fill(top, large.cell_index(), pya.Box(0, 0, int(3.5 * um), int(3.5 * um)), pya.Vector(5 * um, 0),
-                pya.Vector(0, 5 * um), None, left, pya.Vector(int(0.6 * um), int(0.6 * um)))
-    left.fill(top, small.cell_index(), pya.Box(0, 0, 1 * um, 1 * um), pya.Vector(int(1.6 * um), 0),
-              pya.Vector(0, int(1.6 * um)), None)
+                pya.Vector(0, 5 * um), pya.Point(0, 0), left, pya.Vector(int(0.6 * um), int(0.6 * um)))
+    pitch = int(1.45 * um)
+    for origin in (pya.Point(0, 0), pya.Point(pitch // 2, pitch // 2)):
+        rest = pya.Region()
+        left.fill(top, small.cell_index(), pya.Box(0, 0, 1 * um, 1 * um), pya.Vector(pitch, 0),
+                  pya.Vector(0, pitch), origin, rest, pya.Vector(int(0.45 * um), int(0.45 * um)))
+        left = rest
     print(f"{name} fill done")
 
 save = pya.SaveLayoutOptions()

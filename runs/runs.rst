@@ -73,3 +73,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC not finished
      - 52,839 cells, 55.7%
+   * - :doc:`r08-eco-pass`
+     - GDS, ECO stage, whole sign-off with the decks
+     - +0.175
+     - 0.00
+     - +0.050 (func and shift)
+     - 0
+     - 0 router; LVS clean; DRC: 3 Metal2 density windows after the fill fix
+     - 53,287 cells, 56%

@@ -8,31 +8,33 @@ noise in twelve 512x64 SRAMs, detects and accumulates fluorescence pulses in two
 programmable centroids, and sends it as a five-beat record on a 16-bit event bus. It is a flat
 IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
-![Routed chip](runs/img/r07-routed.png)
+![Routed chip](runs/img/r08-routed.png)
 
-The chip is **not signed off**. The flow runs from the RTL to a sealed, filled GDS and the
-hand-off views. The latest sign-off run (r07, the scanned chip rebuilt from a clean checkout)
-passes 23 checks; slack, electrical, routing (port pins on TopMetal2) and the run record stay
-open. LVS is clean on it; its DRC run had not finished, and on the unscanned layout (r05) DRC
-found only density faults. They are listed in
-[signoff/pending](signoff/pending) with their figures.
+The chip is **not signed off**. The latest whole sign-off run (r08) passes every timing item
+in both modes at every corner, LVS, IR drop, power, equivalence, the benches and the
+netlist checks. Open are one slew at an SRAM input (electrical), the routing check's
+`top_layer` item, which counts the bond pads' TopMetal2 pin shapes as wiring (a `tool:` row,
+with the floorplan check's `ports` item standing in), and DRC, where Metal2 covers 23.4% to 24.9% of three 800 um windows over the logic band
+against 25%. Each stands in
+[signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | setup -0.705 ns, hold -0.021 ns, routed and extracted | [r07](runs/r07-whole-run.rst) |
-| receive clock | 100 MHz, input 1.5 to 6.5 ns | +1.91 ns, placed, ideal clocks | [r02](runs/r02-trial-placement.rst) |
-| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | +2.60 ns, placed, ideal clocks | [r02](runs/r02-trial-placement.rst) |
-| SPI | 20 MHz, 40% of the period | +21.8 ns, placed, ideal clocks | [r02](runs/r02-trial-placement.rst) |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | setup +0.175 ns, hold +0.050 ns, worst of func and shift at every corner, routed and extracted | [r08](runs/r08-eco-pass.rst) |
+| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.08 ns, hold +0.43 ns at the pins, slow corner | [r08](runs/r08-eco-pass.rst) |
+| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.16 ns at the pins | [r08](runs/r08-eco-pass.rst) |
+| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.51 to 7.62 ns at the slow corner | [r08](runs/r08-eco-pass.rst) |
+| scan | eight chains, shift at 20 MHz | shift mode met at every corner; 8 chains shift on the final netlist (`make scan-sim`) | [r08](runs/r08-eco-pass.rst) |
 | sustained rate | at least 32.5 kframes/s | 32.557 kframes/s | [r03](runs/r03-first-bench.rst) |
 | write-back bound | at most 7 cycles after the read address | 6 cycles | [r03](runs/r03-first-bench.rst) |
-| size | about 31,000 standard cells | 32,507 logic cells | [r01](runs/r01-trial-synthesis.rst) |
-| floorplan | square core at 52% | 2,196 um core, 51.9% sized, 50.4% placed; die 2,956 um | [r02](runs/r02-trial-placement.rst) |
+| size | about 31,000 standard cells | 32,507 logic cells; 53,287 placed with scan, tree, repair and antenna cells | [r01](runs/r01-trial-synthesis.rst), [r08](runs/r08-eco-pass.rst) |
+| floorplan | square core at 52% | 2,196 um core, 51.9% sized, 52.6% placed, 56% routed; die 2,956 um | [r02](runs/r02-trial-placement.rst), [r08](runs/r08-eco-pass.rst) |
 | coverage | 90% of lines and branches | 99.6% lines, 98.3% branches | [r03](runs/r03-first-bench.rst) |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 95% | [r04](runs/r04-mutants.rst) |
-| static IR drop | 3% per rail | 0.40% (4.8 mV) at 66.8 mW | [r07](runs/r07-whole-run.rst) |
-| DRC, LVS | no violation | LVS clean (r07); DRC density rules only on the unscanned layout (r05); 0 router violations | [r07](runs/r07-whole-run.rst) |
+| static IR drop | 3% per rail | 0.42% (5.0 mV) at 66.7 mW | [r08](runs/r08-eco-pass.rst) |
+| DRC, LVS | no violation | LVS clean; DRC: Metal2 density in three 800 um windows (M2Fil.h), 23.4% against 25%; 0 router violations | [r08](runs/r08-eco-pass.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
 [signoff/pending](signoff/pending).
