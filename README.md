@@ -11,12 +11,13 @@ IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 ![Routed chip](runs/img/r08-routed.png)
 
 The chip is **not signed off**. The latest whole sign-off run (r08) passes every timing item
-in both modes at every corner, LVS, IR drop, power, equivalence, the benches and the
-netlist checks. Open are one slew at an SRAM input (electrical), the routing check's
-`top_layer` item, which counts the bond pads' TopMetal2 pin shapes as wiring (a `tool:` row,
-with the floorplan check's `ports` item standing in), and DRC, where Metal2 covers 23.4% to 24.9% of three 800 um windows over the logic band
-against 25%. Each stands in
-[signoff/pending](signoff/pending) with its figures.
+in both modes at every corner, LVS, IR drop, power, equivalence, the benches and the netlist
+checks. Three items are open, each in [signoff/pending](signoff/pending) with its figures:
+one slew at an SRAM input (electrical), DRC, where Metal2 with its fill covers 23.4% to 24.9%
+of three 800 um windows over the logic band against 25%, and the routing check's `top_layer`
+item. That item counts the bond pads' TopMetal2 pin shapes as wiring, which is a fault of the
+check for a chip with a pad ring, so it is a `tool:` row, and the `ports` item of
+`tests/check_floorplan.py` stands in for it.
 
 ## Targets and results
 
