@@ -136,9 +136,9 @@ its I/O cell lie inside the kit's cells and are not counted.
      - no off-grid or fill spacing marker left; ``M2Fil.h`` fails in 5 windows of 800 um over
        the logic band, worst 21.9% against 25%
    * - small squares on a second raster, offset by half a pitch (committed)
-     - not finished when this record was written
-     - ``M2Fil.h`` fails in 3 windows, at 23.4%, 24.1% and 24.9%; the other decks had not
-       finished when this record was written
+     - 2,850 s
+     - ``M2Fil.h`` fails in 3 windows, at 23.4%, 24.1% and 24.9%; every other rule passes
+       (3 of 4 items)
 
 Each polygon's own origin had found room for more squares between the Metal2 wires of the band
 than a fixed raster does. Metal2 density stays open in ``signoff/pending``.
