@@ -383,18 +383,30 @@ proc clk_means {} {
 
 # matching the three trees
 # Delay goes ahead of the register root when the gated registers or the srams arrive too late, and
-# ahead of an early root when its group arrives too early. The placement estimate puts the srams
-# about 0.1 ns further ahead than the routed extraction does, so the matching aims at 0.8 ns.
+# ahead of an early root when its group arrives too early. The matching works on placement
+# estimates, which see no detour: the routed clock nets that cross the sram rows run round them, up
+# to four times their bounding box, and the plain registers' tree holds more of them. With the same
+# tree, r10 read the gated registers 0.058 ns after the plain ones by estimate and 0.178 ns after by
+# extraction at the slow corner (0.050 and 0.132 typical, 0.035 and 0.093 fast), and the srams
+# 0.1 ns less far ahead. The matching therefore aims the gated registers 0.12 ns ahead of the plain
+# ones, and the srams 0.8 ns ahead, so that the routed chip comes out near 0 and 0.7 ns.
 set sram_lead_ns 0.8
+set gate_aim_ns -0.12
 set delay_buffer sg13g2_buf_4
 set step_ns 0.12
-for {set round 0} {$round < 4} {incr round} {
+
+# errors of the srams' lead and the gated registers' offset against their aims, by estimate
+proc match_errors {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set means [clk_means]
     dict with means {}
-    set sram_early [expr {$register - $sram - $sram_lead_ns}]
-    set gate_late [expr {$gated - $register}]
+    list [expr {$register - $sram - $::sram_lead_ns}] [expr {$gated - $register - $::gate_aim_ns}] \
+        $register $sram $gated
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    lassign [match_errors] sram_early gate_late register sram gated
     puts [format "round %d: registers %.3f ns, srams %.3f ns, gated registers %.3f ns" $round $register $sram $gated]
     set delay(register) [expr {max(0.0, $gate_late, -$sram_early)}]
     set delay(sram) [expr {$sram_early + $delay(register)}]
@@ -411,5 +423,64 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
+
+# fine matching
+# The coarse rounds leave up to half a step. Each tree's delay cell next to its root tries the other
+# buffer sizes, whose delays here lie between 0.11 and 0.16 ns (slow corner) and which change the
+# next stage's slew as well; the single swap that brings the gated offset and the sram lead closest
+# to their aims is kept, until none helps.
+proc delay_chain {root} {
+    set chain {}
+    set iterm [$root findITerm A]
+    while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL" &&
+           [string match clk_delay_* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return $chain
+}
+
+proc match_cost {errors} {
+    lassign $errors sram_early gate_late
+    expr {abs($gate_late) + 0.25 * abs($sram_early)}
+}
+
+set fine_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set errors [match_errors]
+set cost [match_cost $errors]
+for {set round 0} {$round < 3} {incr round} {
+    set best {}
+    foreach tree_root [list $clk_root $root(sram) $root(gate)] {
+        set chain [delay_chain $tree_root]
+        if {[llength $chain] == 0} {
+            continue
+        }
+        set cell [lindex $chain 0]
+        set original [[$cell getMaster] getName]
+        foreach master $fine_masters {
+            if {$master eq $original} {
+                continue
+            }
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            set trial [match_errors]
+            if {[match_cost $trial] < $cost - 0.005} {
+                set cost [match_cost $trial]
+                set best [list $cell $master $trial]
+            }
+        }
+        $cell swapMaster [[ord::get_db] findMaster $original]
+    }
+    if {$best eq {}} {
+        puts [format "fine %d: no swap brings the trees closer (cost %.3f ns)" $round $cost]
+        break
+    }
+    lassign $best cell master errors
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    puts [format "fine %d: %s as %s, gated registers %+.3f ns from their aim, srams %+.3f ns" $round \
+        [$cell getName] $master [lindex $errors 1] [expr {-[lindex $errors 0]}]]
+}
+lassign [match_errors] sram_early gate_late register sram gated
+puts [format "matched: registers %.3f ns, srams %.3f ns ahead, gated registers %+.3f ns (aims %.2f and %+.2f ns)" \
+    $register [expr {$register - $sram}] [expr {$gated - $register}] $sram_lead_ns $gate_aim_ns]
 
 write_db $build_dir/4_1_tree.odb
