@@ -378,6 +378,10 @@ proc clk_means {} {
         }
         dict set means $group [expr {$sum / $count}]
     }
+    # all registers of clk, plain and gated, as the clock plan counts the srams' lead
+    lassign [dict get $sums register] plain_sum plain_count
+    lassign [dict get $sums gated] gated_sum gated_count
+    dict set means all [expr {($plain_sum + $gated_sum) / ($plain_count + $gated_count)}]
     return $means
 }
 
@@ -387,10 +391,14 @@ proc clk_means {} {
 # estimates, which see no detour: the routed clock nets that cross the sram rows run round them, up
 # to four times their bounding box, and the plain registers' tree holds more of them. With the same
 # tree, r10 read the gated registers 0.058 ns after the plain ones by estimate and 0.178 ns after by
-# extraction at the slow corner (0.050 and 0.132 typical, 0.035 and 0.093 fast), and the srams
-# 0.1 ns less far ahead. The matching therefore aims the gated registers 0.12 ns ahead of the plain
-# ones, and the srams 0.8 ns ahead, so that the routed chip comes out near 0 and 0.7 ns.
-set sram_lead_ns 0.8
+# extraction at the slow corner (0.050 and 0.132 typical, 0.035 and 0.093 fast). The matching
+# therefore aims the gated registers 0.12 ns ahead of the plain ones by estimate.
+# The srams' lead counts from the mean of all registers of clk, as the clock plan states it. The
+# wires from the tree to the outer srams (bank 4 and 5 of each lane) run round the sram of the
+# middle row, so extraction reads the leads 0.07 to 0.25 ns shorter than the estimate, 0.13 ns on
+# average (r11). The matching aims the mean lead at 0.87 ns by estimate, which puts the routed
+# srams at about 0.56 to 0.85 ns, inside the plan's 0.5 to 0.9 ns.
+set sram_lead_ns 0.87
 set gate_aim_ns -0.12
 set delay_buffer sg13g2_buf_4
 set step_ns 0.12
@@ -401,13 +409,14 @@ proc match_errors {} {
     sta::worst_slack_cmd max
     set means [clk_means]
     dict with means {}
-    list [expr {$register - $sram - $::sram_lead_ns}] [expr {$gated - $register - $::gate_aim_ns}] \
-        $register $sram $gated
+    list [expr {$all - $sram - $::sram_lead_ns}] [expr {$gated - $register - $::gate_aim_ns}] \
+        $register $sram $gated $all
 }
 
 for {set round 0} {$round < 4} {incr round} {
-    lassign [match_errors] sram_early gate_late register sram gated
-    puts [format "round %d: registers %.3f ns, srams %.3f ns, gated registers %.3f ns" $round $register $sram $gated]
+    lassign [match_errors] sram_early gate_late register sram gated all
+    puts [format "round %d: plain registers %.3f ns, gated registers %.3f ns, all registers %.3f ns, srams %.3f ns" \
+        $round $register $gated $all $sram]
     set delay(register) [expr {max(0.0, $gate_late, -$sram_early)}]
     set delay(sram) [expr {$sram_early + $delay(register)}]
     set delay(gate) [expr {$delay(register) - $gate_late}]
@@ -425,7 +434,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # fine matching
-# The coarse rounds leave up to half a step. Each tree's delay cell next to its root tries the other
+# The coarse rounds leave up to half a step. Each delay cell ahead of the three roots tries the other
 # buffer sizes, whose delays here lie between 0.11 and 0.16 ns (slow corner) and which change the
 # next stage's slew as well; the single swap that brings the gated offset and the sram lead closest
 # to their aims is kept, until none helps.
@@ -442,7 +451,7 @@ proc delay_chain {root} {
 
 proc match_cost {errors} {
     lassign $errors sram_early gate_late
-    expr {abs($gate_late) + 0.25 * abs($sram_early)}
+    expr {abs($gate_late) + abs($sram_early)}
 }
 
 set fine_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -451,24 +460,21 @@ set cost [match_cost $errors]
 for {set round 0} {$round < 3} {incr round} {
     set best {}
     foreach tree_root [list $clk_root $root(sram) $root(gate)] {
-        set chain [delay_chain $tree_root]
-        if {[llength $chain] == 0} {
-            continue
-        }
-        set cell [lindex $chain 0]
-        set original [[$cell getMaster] getName]
-        foreach master $fine_masters {
-            if {$master eq $original} {
-                continue
+        foreach cell [delay_chain $tree_root] {
+            set original [[$cell getMaster] getName]
+            foreach master $fine_masters {
+                if {$master eq $original} {
+                    continue
+                }
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                set trial [match_errors]
+                if {[match_cost $trial] < $cost - 0.005} {
+                    set cost [match_cost $trial]
+                    set best [list $cell $master $trial]
+                }
             }
-            $cell swapMaster [[ord::get_db] findMaster $master]
-            set trial [match_errors]
-            if {[match_cost $trial] < $cost - 0.005} {
-                set cost [match_cost $trial]
-                set best [list $cell $master $trial]
-            }
+            $cell swapMaster [[ord::get_db] findMaster $original]
         }
-        $cell swapMaster [[ord::get_db] findMaster $original]
     }
     if {$best eq {}} {
         puts [format "fine %d: no swap brings the trees closer (cost %.3f ns)" $round $cost]
@@ -479,8 +485,8 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "fine %d: %s as %s, gated registers %+.3f ns from their aim, srams %+.3f ns" $round \
         [$cell getName] $master [lindex $errors 1] [expr {-[lindex $errors 0]}]]
 }
-lassign [match_errors] sram_early gate_late register sram gated
-puts [format "matched: registers %.3f ns, srams %.3f ns ahead, gated registers %+.3f ns (aims %.2f and %+.2f ns)" \
-    $register [expr {$register - $sram}] [expr {$gated - $register}] $sram_lead_ns $gate_aim_ns]
+lassign [match_errors] sram_early gate_late register sram gated all
+puts [format "matched: srams %.3f ns ahead of all registers, gated registers %+.3f ns from the plain ones (aims %.2f and %+.2f ns)" \
+    [expr {$all - $sram}] [expr {$gated - $register}] $sram_lead_ns $gate_aim_ns]
 
 write_db $build_dir/4_1_tree.odb
