@@ -97,3 +97,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC: GFil.c 3, TM1.b 1, since fixed
      - 53,726 cells, 55.9%
+   * - :doc:`r11-clock-tree-whole-run`
+     - GDS from a clean checkout, whole sign-off and every own check
+     - +1.038
+     - 0.00
+     - +0.074 (func and shift)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 53,684 cells, 55.9%
