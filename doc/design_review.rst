@@ -223,6 +223,20 @@ runs r05 to r08, which the row names.
      - Run r10: the second round found no pin over a limit, the stage's check passed, and
        signoff's electrical items pass 19 of 19. The check fails on a copy with a 0.05 ns slew
        limit (r09, r10).
+   * - 24
+     - The clock tree's matching balanced the gated registers against the plain ones on
+       placement estimates, which miss the detours of routed clock wires round the srams: the
+       routed chip read the gated registers 0.178 ns late (r10). Matched again, one sram led
+       all registers by 0.461 ns against the clock plan's 0.5 ns (r11), since the matching
+       counted the srams' lead from the plain registers alone.
+     - minor
+     - ``flow/cts.tcl`` aims the estimate at the offsets measured between estimate and
+       extraction (gated -0.12 ns, mean sram lead 0.87 ns), counts the lead from all
+       registers of ``clk`` as the clock plan does, and trims with buffer sizes after the
+       coarse steps.
+     - Run r12: ``make clock-check`` passes at all three corners, gated registers +0.007,
+       +0.024 and +0.020 ns from the plain ones, sram leads 0.512 to 0.828 ns at the slow
+       corner.
 
 
 Mutants that no run at the ports can see

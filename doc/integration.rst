@@ -227,7 +227,7 @@ Board timing sheet
 ------------------
 
 Every budget counts from the rising edge of the interface's clock at the chip's clock pin.
-The chip column gives run r10 at the slow and fast corners (``make bus-report``), slow first.
+The chip column gives run r12 at the slow and fast corners (``make bus-report``), slow first.
 Its times include the board driver that the constraints model at each input (0.2 to 0.3 ns).
 
 .. list-table:: Receive bus, reference ``rx_clk`` rising at the chip
@@ -236,7 +236,7 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r10
+     - chip, r12
    * - ``rx_clk`` period
      - 10.0 ns or more
      -
@@ -260,13 +260,13 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r10
+     - chip, r12
    * - ``ev_clk`` period
      - 16.667 ns
      -
    * - chip, ``ev_data`` and ``ev_valid`` settled at the pins after the edge
      - 9.167 ns at most
-     - latest data-to-clock skew 2.40 ns, 0.91 ns, which leaves 6.77 ns of the chip's
+     - latest data-to-clock skew 2.42 ns, 0.92 ns, which leaves 6.75 ns of the chip's
        budget to the board at the slow corner
    * - board, data trace plus receiver setup less clock trace
      - 7.5 ns at most
@@ -293,7 +293,7 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
 
    * - parameter
      - budget
-     - chip, r10
+     - chip, r12
    * - ``spi_sclk`` period
      - 50 ns or more
      -
@@ -302,10 +302,10 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
      -
    * - host, ``spi_miso`` wire and setup before the sampling edge
      - 20 ns at most
-     - ``spi_miso`` latest clock-to-output 7.68 ns, 3.16 ns
+     - ``spi_miso`` latest clock-to-output 7.81 ns, 3.21 ns
    * - host, ``spi_miso`` hold after the sampling edge
      - under the chip's earliest clock-to-output
-     - ``spi_miso`` earliest clock-to-output 6.57 ns, 2.49 ns
+     - ``spi_miso`` earliest clock-to-output 6.66 ns, 2.52 ns
    * - ``rst_n`` low
      - 100 ns at least
      -
@@ -338,8 +338,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into ``build/flow/views``. The views of
-release 1.0 come from run r10, which built them from a clean checkout and judged them with
-``make signoff``. That run did not sign the chip off, and the README states the open items.
+release 1.1 come from run r12, which built them from a clean checkout and judged them with
+``make signoff``: SIGNOFF PASS, and every own check passed.
 
 .. list-table::
    :header-rows: 1

@@ -1104,13 +1104,13 @@ Bus plan
 
 The bus plan records each bus between a lane and its banks, between the lanes and the
 classifier, and from the receive pads to the FIFO. The route and stations are planned. The rest
-comes from the final database of run r10 (``make bus-report``): repeaters are the buffers and
+comes from the final database of run r12 (``make bus-report``): repeaters are the buffers and
 inverters that the flow placed on the bus, with delay cells in brackets, the length on each
 layer is summed over every net of the bus from its driver to the bus's own pins, repeater nets
 included, and the slack is the worst setup slack at the slow corner. A trunk shared by the six
 banks of a lane counts in each of their buses, so lengths must not be added across buses.
 
-.. list-table:: Buses, run r10
+.. list-table:: Buses, run r12
    :header-rows: 1
    :widths: 18 14 16 9 7 7 7 7 7 8
 
@@ -1127,272 +1127,272 @@ banks of a lane counts in each of their buses, so lengths must not be added acro
    * - lane 0 to ``u_bank0_0``
      - band, N1 pin edge
      - none
-     - 173 (12)
-     - 4.86
-     - 16.78
-     - 8.10
-     - 31.93
-     - 61.7
-     - +4.39
+     - 176 (7)
+     - 5.58
+     - 17.34
+     - 7.48
+     - 29.46
+     - 59.9
+     - +4.22
    * - ``u_bank0_0`` to lane 0
      - N1 pin edge, band
      - E2 at the bank, OR in the gap
-     - 49 (1)
-     - 3.94
-     - 8.73
-     - 14.63
-     - 22.36
-     - 49.7
-     - +5.85
+     - 51 (1)
+     - 3.86
+     - 8.87
+     - 14.93
+     - 23.20
+     - 50.9
+     - +5.67
    * - lane 0 to ``u_bank0_1``
      - band, N1 pin edge
      - none
-     - 207 (3)
-     - 4.90
-     - 18.39
-     - 11.19
-     - 39.18
-     - 73.7
-     - +4.50
+     - 202 (2)
+     - 6.59
+     - 19.40
+     - 9.86
+     - 37.99
+     - 73.8
+     - +4.62
    * - ``u_bank0_1`` to lane 0
      - N1 pin edge, band
      - E2 at the bank, OR in the gap
      - 151 (1)
-     - 4.29
-     - 14.30
-     - 16.30
-     - 57.62
-     - 92.5
-     - +5.32
+     - 4.16
+     - 12.60
+     - 16.52
+     - 58.76
+     - 92.0
+     - +5.23
    * - lane 0 to ``u_bank0_2``
      - gap, channel of N2
      - none
-     - 266 (12)
-     - 8.30
-     - 23.16
-     - 18.43
-     - 45.79
-     - 95.7
-     - +4.55
+     - 264 (7)
+     - 9.08
+     - 24.12
+     - 17.47
+     - 42.84
+     - 93.5
+     - +4.77
    * - ``u_bank0_2`` to lane 0
      - channel of N2, gap
      - E2 at the bank, OR in the gap
      - 5
-     - 2.11
-     - 6.58
-     - 1.75
-     - 9.88
+     - 2.16
+     - 7.18
+     - 1.70
+     - 9.25
      - 20.3
-     - +5.67
+     - +5.72
    * - lane 0 to ``u_bank0_3``
      - gap, channel of N2
      - none
-     - 276 (3)
-     - 9.53
-     - 26.47
-     - 18.44
-     - 49.91
-     - 104.3
-     - +4.92
+     - 270 (2)
+     - 10.18
+     - 26.17
+     - 18.20
+     - 48.56
+     - 103.1
+     - +4.95
    * - ``u_bank0_3`` to lane 0
      - channel of N2, gap
      - E2 at the bank, OR in the gap
-     - 49 (1)
-     - 2.06
-     - 9.51
-     - 2.56
-     - 34.75
+     - 49
+     - 2.37
+     - 10.21
+     - 2.40
+     - 33.90
      - 48.9
-     - +5.48
+     - +5.52
    * - lane 0 to ``u_bank0_4``
      - gap, channel of N3
      - none
-     - 328 (12)
-     - 15.30
-     - 37.30
-     - 30.98
-     - 47.87
-     - 131.5
-     - +4.75
+     - 324 (7)
+     - 15.46
+     - 36.13
+     - 30.71
+     - 46.69
+     - 129.0
+     - +4.37
    * - ``u_bank0_4`` to lane 0
      - channel of N3, gap
      - E2 at the bank, OR in the gap
-     - 34
-     - 7.22
-     - 16.65
-     - 13.71
-     - 19.58
+     - 35
+     - 7.45
+     - 15.08
+     - 13.48
+     - 21.22
      - 57.2
-     - +4.42
+     - +4.37
    * - lane 0 to ``u_bank0_5``
      - gap, channel of N3
      - none
-     - 348 (3)
-     - 18.20
-     - 38.65
-     - 30.24
-     - 53.21
-     - 140.3
-     - +4.13
+     - 342 (2)
+     - 18.89
+     - 38.91
+     - 29.91
+     - 51.01
+     - 138.7
+     - +4.15
    * - ``u_bank0_5`` to lane 0
      - channel of N3, gap
      - E2 at the bank, OR in the gap
-     - 75
-     - 7.33
-     - 22.52
-     - 14.20
-     - 41.55
+     - 76
+     - 7.58
+     - 21.84
+     - 13.87
+     - 42.28
      - 85.6
-     - +4.31
+     - +4.33
    * - lane 1 to ``u_bank1_0``
      - band, S1 pin edge
      - none
-     - 248 (2)
-     - 5.45
-     - 28.32
-     - 18.00
-     - 48.91
-     - 100.7
-     - +4.07
+     - 232 (1)
+     - 5.18
+     - 26.16
+     - 17.97
+     - 43.36
+     - 92.7
+     - +3.44
    * - ``u_bank1_0`` to lane 1
      - S1 pin edge, band
      - E2 at the bank, OR in the gap
      - 39
-     - 2.62
-     - 8.59
+     - 2.69
+     - 6.78
      - 15.70
-     - 22.63
-     - 49.5
-     - +5.82
+     - 21.83
+     - 47.0
+     - +5.85
    * - lane 1 to ``u_bank1_1``
      - band, S1 pin edge
      - none
-     - 250
-     - 6.10
-     - 26.00
-     - 18.44
-     - 42.59
-     - 93.1
-     - +4.01
+     - 245 (1)
+     - 7.66
+     - 30.15
+     - 17.01
+     - 35.88
+     - 90.7
+     - +3.97
    * - ``u_bank1_1`` to lane 1
      - S1 pin edge, band
      - E2 at the bank, OR in the gap
-     - 180
-     - 3.61
-     - 16.02
-     - 16.76
-     - 64.16
+     - 176
+     - 3.71
+     - 13.26
+     - 16.92
+     - 66.67
      - 100.6
-     - +5.54
+     - +5.60
    * - lane 1 to ``u_bank1_2``
      - gap, channel of S2
      - none
-     - 248 (2)
-     - 6.20
-     - 22.21
-     - 15.82
-     - 43.16
-     - 87.4
-     - +5.00
+     - 246 (1)
+     - 5.09
+     - 23.47
+     - 17.89
+     - 38.28
+     - 84.7
+     - +4.97
    * - ``u_bank1_2`` to lane 1
      - channel of S2, gap
      - E2 at the bank, OR in the gap
-     - 3
-     - 1.36
-     - 4.99
-     - 1.60
-     - 7.87
-     - 15.8
-     - +5.55
+     - 6
+     - 1.46
+     - 5.79
+     - 1.54
+     - 7.23
+     - 16.0
+     - +5.71
    * - lane 1 to ``u_bank1_3``
      - gap, channel of S2
      - none
-     - 251
-     - 6.26
-     - 21.38
-     - 14.72
-     - 40.83
-     - 83.2
-     - +4.57
+     - 246 (1)
+     - 6.42
+     - 21.37
+     - 14.65
+     - 39.59
+     - 82.0
+     - +4.43
    * - ``u_bank1_3`` to lane 1
      - channel of S2, gap
      - E2 at the bank, OR in the gap
      - 63
-     - 1.54
-     - 8.72
-     - 2.98
-     - 39.48
-     - 52.7
-     - +4.79
+     - 1.70
+     - 8.82
+     - 2.70
+     - 39.39
+     - 52.6
+     - +4.66
    * - lane 1 to ``u_bank1_4``
      - gap, channel of S3
      - none
-     - 314 (2)
-     - 14.25
-     - 36.27
-     - 28.59
-     - 52.12
-     - 131.2
-     - +4.42
+     - 305 (1)
+     - 13.59
+     - 37.27
+     - 29.53
+     - 47.44
+     - 127.8
+     - +4.33
    * - ``u_bank1_4`` to lane 1
      - channel of S3, gap
      - E2 at the bank, OR in the gap
      - 38
-     - 4.55
-     - 11.65
-     - 14.57
-     - 22.84
+     - 5.22
+     - 12.97
+     - 13.92
+     - 21.51
      - 53.6
-     - +4.16
+     - +4.65
    * - lane 1 to ``u_bank1_5``
      - gap, channel of S3
      - none
-     - 313
-     - 15.77
-     - 40.72
-     - 25.52
-     - 47.35
-     - 129.4
-     - +4.47
+     - 305 (1)
+     - 15.02
+     - 39.22
+     - 26.29
+     - 47.47
+     - 128.0
+     - +4.07
    * - ``u_bank1_5`` to lane 1
      - channel of S3, gap
      - E2 at the bank, OR in the gap
      - 92
-     - 4.85
-     - 23.19
-     - 15.09
-     - 46.20
-     - 89.3
-     - +4.40
+     - 5.56
+     - 25.01
+     - 14.45
+     - 44.37
+     - 89.4
+     - +4.57
    * - lane 0 to classifier
      - band
      - event queue at the lane
      - 188
-     - 16.58
-     - 25.15
-     - 17.45
-     - 1.47
-     - 60.6
-     - +2.73
+     - 16.80
+     - 25.11
+     - 17.38
+     - 1.42
+     - 60.7
+     - +2.50
    * - lane 1 to classifier
      - band
      - event queue at the lane
      - 196
-     - 17.47
-     - 24.05
-     - 16.43
-     - 1.33
-     - 59.3
-     - +1.79
+     - 17.51
+     - 23.91
+     - 16.53
+     - 1.28
+     - 59.2
+     - +1.66
    * - receive pads to FIFO
      - west and south strips
      - capture register at the pad
      - 168 (1)
-     - 23.08
-     - 24.53
-     - 13.62
-     - 4.31
-     - 65.5
+     - 22.32
+     - 23.93
+     - 14.46
+     - 4.84
+     - 65.6
      - +3.11
 
 A lane-to-bank bus carries the read row and the write row (9 bits each), the 64 write data

@@ -105,3 +105,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 53,684 cells, 55.9%
+   * - :doc:`r12-signoff-pass`
+     - GDS from a clean checkout, whole sign-off and every own check: SIGNOFF PASS
+     - +1.145
+     - 0.00
+     - +0.0725 (func, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 53,709 cells, 55.9%
