@@ -7,7 +7,8 @@ check. During global routing the clone was brought forward to 27d8eb5, which cha
 ``signoff/pending`` (the ``quelea:drc`` row dropped after r11). Against r11 the run changed only
 the clock tree's matching in ``flow/cts.tcl``: the srams' lead counts from all registers of
 ``clk`` and is aimed for the routed detours. ``signoff run --release`` then judged the same
-database in its own folder (below).
+database in its own folder: SIGNOFF PASS, 30 passed, the run's figures within 2% of
+``runs/signoff.csv`` (record 17 of 17, drc 2,982 s).
 
 .. image:: img/r12-routed.png
    :width: 400
@@ -17,6 +18,7 @@ The tool's verdict and the make target's last line::
     PASS  drc          3 of 3 items passed, 3097 s
     SIGNOFF PASS quelea: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     make signoff: the signoff command and every own check passed
+    (--release) SIGNOFF PASS quelea: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Clock tree
 ----------
@@ -125,4 +127,5 @@ Stage times on 8 threads: place 108 s, tree 298 s (the fine matching's trials), 
 the decks' DRC took 3,097 s.
 
 The bus plan in the specification and the board timing sheet in the integration guide come
-from this database (``make bus-report``, run by its script on the r12 database and SPEF).
+from this database: ``make bus-report`` in the r12 clone after the run, whose step on the placed
+database failed as it must.

@@ -8,52 +8,48 @@ noise in twelve 512x64 SRAMs, detects and accumulates fluorescence pulses in two
 programmable centroids, and sends it as a five-beat record on a 16-bit event bus. It is a flat
 IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
-![Routed chip](runs/img/r10-routed.png)
+![Routed chip](runs/img/r12-routed.png)
 
-The chip is **not signed off**. Release 1.0 rests on run r10, a whole `make signoff` from a
-clean checkout (commit 8fddf8a, with `signoff/pending` of 8f4fc04). It passes every timing item
-in both modes at every corner, electrical, routing, LVS, IR drop, power, equivalence, the
-benches, coverage and mutants, and every own check but one. Two items are open, each in
-[signoff/pending](signoff/pending) with its figures. DRC failed on 4 markers of two rules
-(GFil.c in the active and poly fill, TM1.b beside one pad strap); both are fixed in the flow
-(commit d3c19a8). The deck on the GDS rebuilt from the r10 database with the new fill finds
-only the TM1.b marker, whose fix lies in the power grid stage, ahead of placement, so no whole
-run has judged it yet ([r10 record](runs/r10-closure-whole-run.rst)).
-The own clock-tree check finds the gated registers 0.178 ns after the plain ones at the slow
-corner, against 0.10 ns, while signoff's clock items pass.
+The chip is **signed off**: run r12, a whole `make signoff` from a clean checkout (commit
+68269c6, with `signoff/pending` of 27d8eb5), printed `SIGNOFF PASS quelea: 29 passed`, and every
+own check of `make signoff` passed in the same run ([r12 record](runs/r12-signoff-pass.rst)).
+`signoff/pending` is empty. `signoff run --release` on the same database also printed
+`SIGNOFF PASS quelea: 30 passed` (record included).
 
 ## Targets and results
 
-Every figure comes from run r10 unless another run is named.
+Every figure comes from run r12 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | setup +1.092 ns, hold +0.078 ns, worst of func and shift at every corner, routed and extracted | [r10](runs/r10-closure-whole-run.rst) |
-| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.11 ns, hold +0.42 ns at the pins, slow corner | [r10](runs/r10-closure-whole-run.rst) |
-| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.40 ns at the pins | [r10](runs/r10-closure-whole-run.rst) |
-| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.57 to 7.68 ns at the slow corner | [r10](runs/r10-closure-whole-run.rst) |
-| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed; 8 chains shift on the final netlist | [r10](runs/r10-closure-whole-run.rst) |
-| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r10](runs/r10-closure-whole-run.rst) |
-| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r10](runs/r10-closure-whole-run.rst) |
-| size | about 31,000 standard cells | 32,785 logic cells; 53,726 placed with scan, tree, repair and antenna cells | [r10](runs/r10-closure-whole-run.rst) |
-| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 55.9% routed; die 2,956 um (8.738 mm2) | [r10](runs/r10-closure-whole-run.rst) |
-| coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | [r10](runs/r10-closure-whole-run.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | [r10](runs/r10-closure-whole-run.rst) |
-| static IR drop | 3% per rail | 0.39% (4.7 mV) at 67.5 mW | [r10](runs/r10-closure-whole-run.rst) |
-| DRC, LVS | no violation | LVS clean; 0 router violations; DRC: GFil.c 3 and TM1.b 1 markers; TM1.b alone with the new fill | [r10](runs/r10-closure-whole-run.rst) |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | setup +1.145 ns, hold +0.0725 ns, worst of func and shift at every corner, routed and extracted | [r12](runs/r12-signoff-pass.rst) |
+| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.11 ns, hold +0.42 ns at the pins, slow corner | [r12](runs/r12-signoff-pass.rst) |
+| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.42 ns at the pins | [r12](runs/r12-signoff-pass.rst) |
+| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.66 to 7.81 ns at the slow corner | [r12](runs/r12-signoff-pass.rst) |
+| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed (setup +19.34 ns); 8 chains shift on the final netlist | [r12](runs/r12-signoff-pass.rst) |
+| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r12](runs/r12-signoff-pass.rst) |
+| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r12](runs/r12-signoff-pass.rst) |
+| size | about 31,000 standard cells | 32,784 logic cells; 53,709 placed with scan, tree, repair and antenna cells | [r12](runs/r12-signoff-pass.rst) |
+| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 55.9% routed; die 2,956 um (8.738 mm2) | [r12](runs/r12-signoff-pass.rst) |
+| clock plan | gated registers within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | +0.007 / +0.024 / +0.020 ns (slow, typical, fast); srams 0.512 to 0.828 ns ahead at the slow corner | [r12](runs/r12-signoff-pass.rst) |
+| coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | [r12](runs/r12-signoff-pass.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | [r12](runs/r12-signoff-pass.rst) |
+| static IR drop | 3% per rail | 0.37% (4.39 mV) at 67.5 mW | [r12](runs/r12-signoff-pass.rst) |
+| DRC, LVS | no violation | DRC 0 markers (the kit's decks, 863 rules and density); LVS clean; 0 router violations | [r12](runs/r12-signoff-pass.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
 [signoff/pending](signoff/pending).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this section. Its views (GDS, LEF, Liberty at the slow,
+Release 1.1 is the commit that carries this section. Its views (GDS, LEF, Liberty at the slow,
 typical and fast corners, netlists, SPEF and the SDC of both modes) are built by `make views`
-and listed in the integration guide's Hand-off views. The run behind it is r10, the whole
-`make signoff` from a clean checkout described above: SIGNOFF FAIL with DRC as the only failed
-group, and the own clock-tree check failed. `signoff run --release` on the same database
-also gave SIGNOFF FAIL, 29 passed and DRC failed. The commits after r10 change the fill and
-the pad straps, which fix the two DRC rules, and the documents.
+and listed in the integration guide's Hand-off views. The run behind it is r12, the whole
+`make signoff` from a clean checkout described above: SIGNOFF PASS and every own check passed.
+`signoff run --release` on the same database, in a folder of its own: SIGNOFF PASS, 30 passed,
+with the run's figures within 2% of `runs/signoff.csv`. Against release 1.0 (run r10, SIGNOFF
+FAIL on DRC), the flow changed the active, poly and Metal2 fill, the pad straps' clearance and
+the clock tree's matching (r11 and r12 records); the RTL is unchanged.
 
 ## Known limits
 
@@ -64,6 +60,14 @@ the pad straps, which fix the two DRC rules, and the documents.
 - Lane 1's write buses start just below the band, in the column gap between its S1 banks, and
   two nets of each cross the band's midline (bus plan).
 - The equivalence check rests 13 of 19,970 compare points on random simulation, not a proof.
+- The clock tree is matched on placement estimates with aims measured against extraction in
+  r10 and r11 (gated registers -0.12 ns, sram lead 0.87 ns). The outer srams' clock branches
+  detour round the middle row's sram, so the srams' leads spread over 0.32 ns, and `u_bank1_4`
+  passes the clock plan's 0.5 ns with 0.012 ns to spare (r12). A changed placement needs the
+  aims measured again.
+- Hold at sign-off is +0.0725 ns on an event-queue path at the fast corner, 7.5 ps under the
+  ECO's repair margin of 0.08 ns. The ECO read +0.082 ns after its repair, before its new nets
+  were routed and extracted (r12).
 
 ## Tools
 
