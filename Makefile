@@ -323,6 +323,13 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.lef
 floorplan-final: $(BUILD)/6_final.odb
 	openroad -python -no_splash -no_init tests/check_floorplan.py $(BUILD)/6_final.odb
 
+# loads and reach of the tie cells on the final database, or on TIE_DB. The check must also fail
+# on three copies that it breaks itself: a tie cell moved away, one overloaded and an open pin
+TIE_DB ?= $(BUILD)/6_final.odb
+.PHONY: tie-check
+tie-check: $(TIE_DB)
+	openroad -python -no_splash -no_init -exit tests/check_ties.py $(TIE_DB) --self-test
+
 current-density: $(BUILD)/6_final.odb
 	test -f $(BUILD)/signoff/ir/VDD.current.csv && test -f $(BUILD)/signoff/ir/VSS.current.csv
 	openroad -python -no_splash -no_init -exit tests/current_density.py $(BUILD)/6_final.odb \

@@ -68,6 +68,149 @@ foreach {port value} $held {
     set_case_analysis $value $port
 }
 
+# shared tie cells
+# a tie cell serves at most 8 pins, the kit's default fanout limit, and every pin within 60 um of
+# it, so that its net stays local. The sram pins keep their own tie cells outside the 20 um halo,
+# which end the flow up to about 50 um from the pin. The sharing follows the repair, because cells
+# deleted after the timing-driven placement leave stale drivers in the resizer
+set tie_max_loads 8
+set tie_reach 60.0
+
+proc count_ties {block} {
+    set counts [dict create sg13g2_tiehi 0 sg13g2_tielo 0]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $counts $master]} {
+            dict incr counts $master
+        }
+    }
+    return $counts
+}
+
+# groups are drawn 35 um inside the reach, because legalization here and in the later stages
+# moves a tie cell by up to about 20 um
+set dbu [$block getDbUnitsPerMicron]
+set radius [expr {round(($tie_reach - 35.0) * $dbu)}]
+set span [expr {2 * $radius}]
+set ties_placed [count_ties $block]
+foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    # standard cell pins with a tie cell of their own
+    set pins {}
+    array unset pin
+    set buckets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                set load $iterm
+            }
+        }
+        if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        set box [$load getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set index [llength $pins]
+        lappend pins [list $index $x $y]
+        set pin($index) [list $load $inst $net]
+        dict lappend buckets [list [expr {$x / $span}] [expr {$y / $span}]] $index
+    }
+
+    # each group grows from the westmost free pin toward its nearest. Along u = x + y and
+    # v = x - y the Manhattan distance is the larger difference, so the pins lie within the
+    # radius of one point while both spans stay within twice the radius
+    array unset used
+    set groups 0
+    foreach seed [lsort -integer -index 1 $pins] {
+        lassign $seed first seed_x seed_y
+        if {[info exists used($first)]} {
+            continue
+        }
+        set used($first) 1
+        set candidates {}
+        set column [expr {$seed_x / $span}]
+        set row [expr {$seed_y / $span}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {![dict exists $buckets $key]} {
+                    continue
+                }
+                foreach index [dict get $buckets $key] {
+                    if {[info exists used($index)]} {
+                        continue
+                    }
+                    lassign [lindex $pins $index] - x y
+                    set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+                    if {$distance <= $span} {
+                        lappend candidates [list $index $distance $x $y]
+                    }
+                }
+            }
+        }
+        set members [list $first]
+        set u_min [expr {$seed_x + $seed_y}]
+        set u_max $u_min
+        set v_min [expr {$seed_x - $seed_y}]
+        set v_max $v_min
+        foreach candidate [lsort -integer -index 1 $candidates] {
+            if {[llength $members] == $tie_max_loads} {
+                break
+            }
+            lassign $candidate index distance x y
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            if {max($u_max, $u) - min($u_min, $u) > $span || max($v_max, $v) - min($v_min, $v) > $span} {
+                continue
+            }
+            set used($index) 1
+            lappend members $index
+            set u_min [expr {min($u_min, $u)}]
+            set u_max [expr {max($u_max, $u)}]
+            set v_min [expr {min($v_min, $v)}]
+            set v_max [expr {max($v_max, $v)}]
+        }
+
+        # the first pin's tie cell moves to the group's center and serves the others
+        lassign $pin($first) - tie net
+        set u [expr {($u_min + $u_max) / 2}]
+        set v [expr {($v_min + $v_max) / 2}]
+        set tie_master [$tie getMaster]
+        $tie setLocation [expr {($u + $v) / 2 - [$tie_master getWidth] / 2}] \
+            [expr {($u - $v) / 2 - [$tie_master getHeight] / 2}]
+        foreach index [lrange $members 1 end] {
+            lassign $pin($index) load other_tie other_net
+            $load disconnect
+            odb::dbInst_destroy $other_tie
+            odb::dbNet_destroy $other_net
+            $load connect $net
+        }
+        incr groups
+    }
+    dict set shared_pins $master [llength $pins]
+    dict set shared_groups $master $groups
+}
+
+set ties_shared [count_ties $block]
+set tie_report [open $reports/place_ties.txt w]
+puts $tie_report [format "%-14s %8s %8s %12s %12s" master placed shared "cell pins" "their ties"]
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+    puts $tie_report [format "%-14s %8d %8d %12d %12d" $master [dict get $ties_placed $master] \
+        [dict get $ties_shared $master] [dict get $shared_pins $master] [dict get $shared_groups $master]]
+}
+set total_placed [tcl::mathop::+ {*}[dict values $ties_placed]]
+set total_shared [tcl::mathop::+ {*}[dict values $ties_shared]]
+puts $tie_report "tie cells: $total_placed after global placement, $total_shared after sharing"
+close $tie_report
+puts "tie sharing: $total_placed tie cells after global placement, $total_shared after sharing"
+
 detailed_placement
 check_placement
 global_connect
