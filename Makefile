@@ -301,6 +301,22 @@ tm2-check: $(BUILD)/6_final.gds
 	    -rd broken=$(BUILD)/tm2_check/6_final_strap_moved.gds > $(BUILD)/logs/tm2_spacing_strap_moved.log
 	grep -q '^TM2 SPACING FAIL: [0-9]* TM2.bR markers' $(BUILD)/logs/tm2_spacing_strap_moved.log
 
+# ungated registers that hold their value under the sign-off workload, from a finished make signoff
+# or another one named by HOLD_SIGNOFF and HOLD_NETLIST, then a copy of its activity file with one
+# figure that cannot be read
+HOLD_SIGNOFF ?= $(BUILD)/signoff
+HOLD_NETLIST ?= $(BUILD)/6_final.v
+
+.PHONY: hold-activity
+hold-activity:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs $(BUILD)/hold_activity/activity $(BUILD)/hold_activity/power
+	python3 tests/hold_activity.py $(HOLD_SIGNOFF) $(HOLD_NETLIST) --design $(DESIGN) \
+	    --output $(BUILD)/reports/hold_activity.tsv
+	sed '1s/{[^}]*}$$/{fast 0.5}/' $(HOLD_SIGNOFF)/activity/activity.tcl > $(BUILD)/hold_activity/activity/activity.tcl
+	cp $(HOLD_SIGNOFF)/power/instances.tsv $(BUILD)/hold_activity/power/
+	! python3 tests/hold_activity.py $(BUILD)/hold_activity $(HOLD_NETLIST) > $(BUILD)/logs/hold_activity_bad.log
+	grep -q '^HOLD ACTIVITY FAIL: .*: unparsed figures' $(BUILD)/logs/hold_activity_bad.log
+
 clean-flow:
 	rm -rf $(BUILD)
 

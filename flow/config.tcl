@@ -57,6 +57,7 @@ set abc_load_ff 6.0
 set site CoreSite
 set row_height 3.78
 set utilization 0.52
+set core_rows 582
 set io_offset 140.0
 set io_length 180.0
 set io_filler_cells {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000

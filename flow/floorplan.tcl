@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The core was sized for 52% on the netlist of release 1.1 and keeps that size, with the outline,
+# pads and macros. The clock gates added since then made the netlist smaller, so it now fills a
+# little less.
 set side [expr {sqrt(($cell_area + $scan_area + $macro_area) / $utilization)}]
-set core_height [snap_up $side $row_height]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {round($core_height / $x_pitch) * $x_pitch}]
 set margin [expr {$io_offset + $io_length + $ring_gap}]
 set die [expr {2 * int(ceil(($core_width + 2 * $margin) / 2))}]
@@ -74,8 +77,8 @@ note "core sizing"
 note [format "  standard cells           %9.0f um2  (%d cells)" $cell_area $cells]
 note [format "  scan flip-flop allowance %9.0f um2  (%d flip-flops)" $scan_area $flops]
 note [format "  macros                   %9.0f um2  (%d)" $macro_area $macros]
-note [format "  core side = sqrt(%.0f / %.2f) = %.1f um" \
-    [expr {$cell_area + $scan_area + $macro_area}] $utilization $side]
+note [format "  core side for %.0f%% = sqrt(%.0f / %.2f) = %.1f um, held at %d rows" [expr {100 * $utilization}] \
+    [expr {$cell_area + $scan_area + $macro_area}] $utilization $side $core_rows]
 note [format "  core %.2f x %.2f um (%d rows), utilization %.1f%%" $core_width $core_height \
     [expr {round($core_height / $row_height)}] \
     [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]

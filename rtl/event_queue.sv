@@ -2,6 +2,7 @@ module event_queue (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        clear,
+    input  logic        scan_en,
     input  logic        push,
     input  logic [42:0] push_data,
     output logic        valid,
@@ -10,7 +11,7 @@ module event_queue (
     output logic        dropped
 );
 
-    logic [42:0] entry_q [8];
+    logic [42:0] entry_data [8];
     logic [2:0]  write_pointer_q;
     logic [2:0]  read_pointer_q;
     logic [3:0]  count_q;
@@ -50,15 +51,30 @@ module event_queue (
         end
     end
 
-    // storage
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            entry_q[write_pointer_q] <= push_data;
+    // storage, one clock gate per entry
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+        logic        entry_load;
+        logic        entry_clk;
+        logic [42:0] entry_q;
+
+        assign entry_load = accept && (write_pointer_q == 3'(i));
+
+        clock_gate u_gate (
+            .clk        (clk),
+            .enable     (entry_load),
+            .test_enable(scan_en),
+            .gclk       (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_q <= push_data;
         end
+
+        assign entry_data[i] = entry_q;
     end
 
     assign valid = (count_q != 4'd0);
-    assign data = entry_q[read_pointer_q];
+    assign data = entry_data[read_pointer_q];
     assign dropped = dropped_q;
 
     always @(posedge clk) begin

@@ -2,6 +2,7 @@ module reg_file (
     input  logic            clk,
     input  logic            rst_n,
     input  logic            test_mode,
+    input  logic            scan_en,
     input  logic [6:0]      spi_addr,
     input  logic [15:0]     spi_write_data,
     input  logic            spi_write_toggle,
@@ -92,6 +93,10 @@ module reg_file (
     logic [15:0] record_drops_q;
     logic [15:0] record_count_q;
     logic [5:0]  status;
+    logic        settings_load;
+    logic        settings_clk;
+    logic        counters_load;
+    logic        counters_clk;
 
     // request synchronizers
     sync_2ff u_write_sync (
@@ -148,7 +153,18 @@ module reg_file (
     // settings
     assign clear_counts = write_pending_q && (write_addr_q == ADDR_CONTROL) && write_data_q[2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // both gates also open while the reset is asserted, as the free clock did. a simulation
+    // whose reset is low from the start sees no falling edge, and the clock edges apply it
+    assign settings_load = write_pending_q || !rst_n;
+
+    clock_gate u_settings_gate (
+        .clk        (clk),
+        .enable     (settings_load),
+        .test_enable(scan_en),
+        .gclk       (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_q           <= 1'b0;
             dp_reset_q         <= 1'b0;
@@ -163,7 +179,7 @@ module reg_file (
             radius_q           <= 16'hFFFF;
             centroid_enable_q  <= 8'hFF;
             centroid_q         <= '0;
-        end else if (write_pending_q) begin
+        end else begin
             case (write_addr_q)
                 ADDR_CONTROL: begin
                     enable_q   <= write_data_q[0];
@@ -247,7 +263,19 @@ module reg_file (
     end
 
     // counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    // the gate opens on any event that can move a counter, and each counter keeps its own
+    // increment and saturation condition below
+    assign counters_load = !rst_n || clear_counts || frame_start || framing_error || queue0_dropped
+                           || queue1_dropped || record_dropped || record_sent;
+
+    clock_gate u_counters_gate (
+        .clk        (clk),
+        .enable     (counters_load),
+        .test_enable(scan_en),
+        .gclk       (counters_clk)
+    );
+
+    always_ff @(posedge counters_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_count_q    <= '0;
             framing_errors_q <= '0;
