@@ -181,16 +181,36 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.md5
 	    REPAIR_OUTPUT=4_cts.odb $(OPENROAD) flow/repair.tcl)
 
 # insertion delay and skew per domain on the routed chip with its extracted parasitics; the check
-# must also fail on the placed database, whose clocks are still ideal
+# must also fail on the placed database, whose clocks are still ideal, and on the routed one with
+# delay cells ahead of one register's clock pin
 clock-check: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
 	! CLOCK_TREE_DB=$(BUILD)/3_place.odb openroad -no_init -no_splash -exit tests/check_clock_tree.tcl \
 	    > $(BUILD)/logs/clock_tree_bad.log 2>&1
+	! CLOCK_TREE_DB=$(BUILD)/6_final.odb CLOCK_TREE_SPEF=$(BUILD)/6_final_slow.spef CLOCK_TREE_BREAK=spread \
+	    openroad -no_init -no_splash -exit tests/check_clock_tree.tcl > $(BUILD)/logs/clock_tree_spread_bad.log 2>&1
+	grep -q 'FAIL the registers of clk spread over' $(BUILD)/logs/clock_tree_spread_bad.log
 	failed=0; for corner in slow typ fast; do \
 	    CLOCK_TREE_DB=$(BUILD)/6_final.odb CLOCK_TREE_CORNER=$$corner CLOCK_TREE_SPEF=$(BUILD)/6_final_$$corner.spef \
 	    CLOCK_TREE_REPORT=$(BUILD)/reports/clock_tree_$$corner.txt \
 	    openroad -no_init -no_splash -exit tests/check_clock_tree.tcl || failed=1; done; \
 	test $$failed = 0
+
+# power of the sign-off run by group (srams, clock network, registers, logic, repair buffers, pads),
+# recomputed from the files that the run left. It must fail on a truncated activity file
+POWER_SIGNOFF ?= $(BUILD)/signoff
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	head -c 2000000 $(POWER_SIGNOFF)/activity/activity.tcl > $(BUILD)/logs/activity_truncated.tcl
+	! POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_ACTIVITY=$(BUILD)/logs/activity_truncated.tcl \
+	    POWER_REPORT=$(BUILD)/logs/power_groups_bad.txt openroad -no_init -no_splash -exit flow/power_groups.tcl \
+	    > $(BUILD)/logs/power_groups_bad.log 2>&1
+	grep -qE "power groups: (unparsed line [0-9]+ of|.* ends before)" $(BUILD)/logs/power_groups_bad.log
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_REPORT=$(BUILD)/reports/power_groups.txt \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/power_groups.tcl \
+	    > $(BUILD)/logs/power_groups.log 2>&1 || { tail -5 $(BUILD)/logs/power_groups.log; exit 1; }
+	cat $(BUILD)/reports/power_groups.txt
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/groute.md5
 	$(call run,5_1_grt,$(OPENROAD) flow/groute.tcl)

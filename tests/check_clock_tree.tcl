@@ -2,11 +2,13 @@
 # CLOCK_TREE_SPEF, CLOCK_TREE_REPORT) in the environment
 source flow/config.tcl
 
-# limits of the clock plan; the sram lead is the slow corner's, the slew limit the typical corner's
+# limits of the clock plan; the sram lead and the register spread are the slow corner's, the slew
+# limit the typical corner's
 set max_fanout 8
 set max_clock_slew_ns 0.150
 set sram_lead_ns {0.5 0.9}
 set gate_balance_ns 0.1
+set register_spread_ns 0.35
 set capture_latency_ns 1.3
 set capture_spread_ns 0.3
 
@@ -97,6 +99,47 @@ proc stats {values} {
     list $count [tcl::mathfunc::min {*}$values] [expr {$sum / $count}] [tcl::mathfunc::max {*}$values]
 }
 
+# A fault for the check's own test (CLOCK_TREE_BREAK=spread): delay cells ahead of the clock pin of
+# the first plain register of clk, in memory only.
+set break_pin ""
+if {[info exists ::env(CLOCK_TREE_BREAK)] && $::env(CLOCK_TREE_BREAK) ne ""} {
+    if {$::env(CLOCK_TREE_BREAK) ne "spread"} {
+        error "unknown CLOCK_TREE_BREAK $::env(CLOCK_TREE_BREAK)"
+    }
+    sta::worst_slack_cmd max
+    foreach name [lsort [lmap pin [all_registers -clock_pins] {pad_name [get_full_name $pin]}]] {
+        set pin [get_pins $name]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master || ![string match u_core.* $name]
+                || [string match u_core.u_core_rst.* $name] || [lindex [arrival $pin] 0] ne "clk"} {
+            continue
+        }
+        if {![behind_gate $block $name]} {
+            set break_pin $name
+            set break_before [lindex [arrival $pin] 2]
+            break
+        }
+    }
+    if {$break_pin eq ""} {
+        error "no plain register of clk to break"
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $break_pin]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname $break_pin]]
+    }
+    set iterm [$inst findITerm [file tail $break_pin]]
+    set net [$iterm getNet]
+    $iterm disconnect
+    foreach index {0 1 2} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] clock_tree_break_$index]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block clock_tree_break_${index}_net]
+        [$cell findITerm X] connect $net
+    }
+    $iterm connect $net
+}
+
 sta::worst_slack_cmd max
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -156,14 +199,33 @@ if {[array size latency] == 0} {
     lappend failures "no clock pin was found"
 }
 
-# insertion delay and skew per domain
+# insertion delay and spread per group
 line [format "corner %s, %s" $corner [expr {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne "" ? "extracted" : "estimated"}]]
-line [format "%-12s %-14s %6s %8s %8s %8s %8s" clock group pins min_ns mean_ns max_ns skew_ns]
+line [format "%-12s %-14s %6s %8s %8s %8s %9s" clock group pins min_ns mean_ns max_ns spread_ns]
 foreach key [lsort [array names latency]] {
     lassign [split $key ,] clock group
     lassign [stats $latency($key)] count low mean high
-    line [format "%-12s %-14s %6d %8.3f %8.3f %8.3f %8.3f" $clock $group $count $low $mean $high [expr {$high - $low}]]
+    line [format "%-12s %-14s %6d %8.3f %8.3f %8.3f %9.3f" $clock $group $count $low $mean $high [expr {$high - $low}]]
     set summary($key) [list $low $mean $high]
+}
+line "all_registers is every group of its clock but the srams and the reset synchronizer"
+if {$break_pin ne ""} {
+    lassign [arrival [get_pins $break_pin]] - - time
+    line [format "break: three delay cells ahead of %s, which arrives at %.3f ns instead of %.3f ns" $break_pin $time \
+        $break_before]
+}
+
+# spread over the registers of clk, plain and gated
+if {[info exists summary(clk,all_registers)]} {
+    lassign $summary(clk,all_registers) low - high
+    line [format "registers of clk spread over %.3f ns (limit %.2f ns at the slow corner)" [expr {$high - $low}] \
+        $register_spread_ns]
+    if {$corner eq "slow" && $high - $low > $register_spread_ns} {
+        lappend failures [format "the registers of clk spread over %.3f ns, over %.2f ns" [expr {$high - $low}] \
+            $register_spread_ns]
+    }
+} else {
+    lappend failures "no register is on clk"
 }
 
 # srams lead the registers of their clock
@@ -172,7 +234,9 @@ if {[info exists summary(clk,sram)]} {
     foreach name $sram_pins {
         lassign [arrival [get_pins $name]] clock - time
         set lead [expr {$register_mean - $time}]
-        line [format "sram %-44s %8.3f ns, %6.3f ns ahead of the registers" $name $time $lead]
+        line [format "sram %-44s %8.3f ns, %6.3f ns ahead of the registers, margins %+.3f ns to %.1f and %+.3f ns to %.1f" \
+            $name $time $lead [expr {$lead - [lindex $sram_lead_ns 0]}] [lindex $sram_lead_ns 0] \
+            [expr {[lindex $sram_lead_ns 1] - $lead}] [lindex $sram_lead_ns 1]]
         if {$corner eq "slow" && ($lead < [lindex $sram_lead_ns 0] || $lead > [lindex $sram_lead_ns 1])} {
             lappend failures [format "%s is %.3f ns ahead of the registers, not %s ns" $name $lead [join $sram_lead_ns " to "]]
         }
