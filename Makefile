@@ -344,7 +344,8 @@ clean-flow:
 # Every check runs whatever the others give, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim xcheck clock-check floorplan-final current-density pad-list tm2-check netlist-bench
+OWN_CHECKS := scan-sim xcheck clock-check floorplan-final current-density pad-list tm2-check netlist-bench \
+    tie-check power-groups
 .PHONY: signoff floorplan-final current-density
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.lef
 	@mkdir -p $(BUILD)/logs

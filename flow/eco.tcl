@@ -65,12 +65,14 @@ if {$corner eq "slow"} {
 }
 
 # setup at the slow corner in func, hold at each corner in each mode
+# setup keeps 0.5 ns, above the 5% of the period that the specification asks at sign-off
 if {$mode eq "func" && $corner eq "slow"} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffer_removal -verbose
 }
 # With a margin of 0.05 sign-off read exactly that, which left nothing for the drivers that the
-# second round sizes up after this one
-repair_timing -hold -hold_margin 0.08 -verbose
+# second round sizes up after this one. With 0.08 sign-off read 0.0725 ns (r12), since the new cells'
+# wires are routed and extracted only after this session, so the margin keeps 0.02 ns for them.
+repair_timing -hold -hold_margin 0.10 -verbose
 global_route -end_incremental
 report_slack $report "after, new nets unextracted"
 

@@ -62,8 +62,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
+# The margin is the clock plan's spread, which the estimate of the balanced tree sees only in part,
+# and covers lane paths with weak drivers on long wires that read 0.6 to 0.8 ns worse once
+# routed and extracted than here.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

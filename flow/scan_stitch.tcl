@@ -138,9 +138,21 @@ if {[llength $domains] != [dict size $domain_flops]} {
     error "clock domains [dict keys $domain_flops] do not match the stitching order $domains"
 }
 
+# Within a domain, the flops behind each clock gate are walked as a group of their own, and the
+# groups follow their mean stripe. Shift paths then stay between flops of one branch of the clock
+# tree, which share most of their clock path, and need fewer hold cells.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set source [driver $net]
+    if {$source ne "NULL" && [regexp {^sg13g2_slgcp} [[[$source getInst] getMaster] getName]]} {
+        return [[$source getInst] getName]
+    }
+    return ""
+}
+
 set order {}
 foreach key $domains {
-    set units {}
+    set groups [dict create]
     foreach inst [dict get $domain_flops $key] {
         if {[dict exists $later_stages $inst]} {
             continue
@@ -152,10 +164,21 @@ foreach key $domains {
         if {[dict exists $second_stage $inst]} {
             lappend unit [dict get $second_stage $inst]
         }
-        lappend units [list $stripe [expr {$eastward ? $x : -$x}] $unit]
+        dict lappend groups [clock_gate_of $inst] [list $stripe [expr {$eastward ? $x : -$x}] $unit]
     }
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $units]] {
-        lappend order [lindex $unit 2]
+    set ranked {}
+    dict for {gate units} $groups {
+        set sum 0
+        foreach unit $units {
+            incr sum [lindex $unit 0]
+        }
+        lappend ranked [list [expr {double($sum) / [llength $units]}] $gate]
+    }
+    foreach entry [lsort -real -index 0 $ranked] {
+        set units [dict get $groups [lindex $entry 1]]
+        foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $units]] {
+            lappend order [lindex $unit 2]
+        }
     }
 }
 
