@@ -283,7 +283,8 @@ foreach net [$block getNets] {
     incr clock_nets
     set loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        # antenna diodes are not loads under the Liberty fanout limit, as sign-off counts them
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
             incr loads
         } elseif {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
             incr buffers
