@@ -648,9 +648,11 @@ global_connect
 detailed_placement
 
 # long branches of the tree builder's trees
-# A register far from its cluster, such as a scan lockup latch in a corner, gets a buffer at its
-# clock pin to keep the clock slew within its limit.
+# A register far from its driver, such as a scan lockup latch in a corner, gets a buffer at its
+# clock pin, and a long wire to a tree buffer one half way, to keep the clock slew within its limit.
+# The receive capture registers keep their edge trees as built.
 set far_register_um 250
+set far_load_um 400
 set repeaters 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -663,8 +665,14 @@ foreach net [$block getNets] {
             continue
         }
         lassign [center $iterm] x y
-        if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] > $far_register_um} {
+        set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
+        set sequential [[[$iterm getInst] getMaster] isSequential]
+        if {$sequential && $distance > $far_register_um} {
             buffer_before $iterm sg13g2_buf_4 clkbuf_local
+            incr repeaters
+        } elseif {!$sequential && $distance > $far_load_um} {
+            set buffer [buffer_before $iterm sg13g2_buf_8 clkbuf_repeat]
+            $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
             incr repeaters
         }
     }

@@ -7,5 +7,4 @@ set_global_routing_layer_adjustment Metal3 0.5
 # in 22 cells at 0.10, at the channel's mouths beside the south macros, so those layers keep 5%
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
-# clock nets stay on Metal4 and Metal5, whose resistance the tree's estimate takes (open.tcl)
-set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set_routing_layers -signal $signal_layers -clock $signal_layers
