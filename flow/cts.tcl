@@ -757,8 +757,8 @@ proc measure {} {
     list $means $leads $all
 }
 
-# counts stop short of a whole step, so that the groups approach the latest one from below and the
-# latest does not move
+# counts stop short of a whole step in the first rounds, so that the groups approach the latest
+# one from below, and round to the nearest step after
 set step_ns 0.0
 for {set round 0} {$round < 8} {incr round} {
     lassign [measure] means leads all
@@ -781,7 +781,7 @@ for {set round 0} {$round < 8} {incr round} {
         continue
     }
     set added 0
-    set rounding 0.3
+    set rounding [expr {$round < 3 ? 0.3 : 0.5}]
     if {$shortest < $sram_lead_ns - $tolerance_ns} {
         set count [expr {max(1, int(($sram_lead_ns - $shortest) / $step_ns + 0.3))}]
         delay_ahead [$clk_root findITerm A] $count
