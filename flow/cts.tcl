@@ -158,6 +158,11 @@ if {$tie_driver ne "NULL" && [string match sg13g2_tie* [[[$tie_driver getInst] g
     lassign [center $stage0_d] x y
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
+    set old_net [$tie_driver getNet]
+    if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy [$tie_driver getInst]
+        odb::dbNet_destroy $old_net
+    }
 }
 set reset_branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] rst_sync_branch]
 set branch_net [odb::dbNet_create $block rst_sync_branch_net]

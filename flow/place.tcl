@@ -87,10 +87,10 @@ proc count_ties {block} {
     return $counts
 }
 
-# groups are drawn 35 um inside the reach, because legalization here and in the later stages
-# moves a tie cell by up to about 20 um
+# groups are drawn 40 um inside the reach, because legalization here and in the later stages
+# moved a tie cell by up to 36 um (r17)
 set dbu [$block getDbUnitsPerMicron]
-set radius [expr {round(($tie_reach - 35.0) * $dbu)}]
+set radius [expr {round(($tie_reach - 40.0) * $dbu)}]
 set span [expr {2 * $radius}]
 set ties_placed [count_ties $block]
 foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {

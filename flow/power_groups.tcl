@@ -231,7 +231,7 @@ proc kind_of {inst} {
         if {[net_type $outputs] eq "" && [net_type $inputs] eq "CLOCK"} {
             return clock_load
         }
-        if {[regexp {^hold\d+$} $name]} {
+        if {[regexp {^hold\d+$|^rst_sync_delay_\d+$} $name]} {
             return hold
         }
         if {[regexp $::repair_names $name]} {
@@ -534,7 +534,8 @@ line
 line "Instances are sorted by the database: srams by master, pads by LEF class, clock tree cells as buffers or"
 line "inverters that drive a clock net (or only load one), clock gates by master, clock muxes by their wrapper's"
 line "name, registers by a Liberty clock pin. Hold cells and design-rule and timing buffers are told apart from"
-line "synthesized cells (_N_ and hierarchical names) by name: hold* for hold cells, and for the others"
+line "synthesized cells (_N_ and hierarchical names) by name: hold* and the reset synchronizer's removal"
+line "delay cells rst_sync_delay_* for hold cells, and for the others"
 line "[join [lmap prefix $repair_prefixes {string cat $prefix *}] {, }], eco_* and rst_sync_branch."
 
 set text [join $lines "\n"]
