@@ -5,7 +5,8 @@ The plan of Quelea-LPC was checked against its requirements before design work b
 concrete cases through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards. Each case
 below failed on the plan, and the plan was changed as stated. Cases 15 to 18 were found when
-the changed plan was checked again, and cases 19 to 23 in the layout and sign-off of run r08. The same checks found these parts sound: the bank rotation
+the changed plan was checked again, cases 19 to 23 in the layout and sign-off of run r08, and
+cases 25 to 29 in the power review of release 1.1 (run r13). The same checks found these parts sound: the bank rotation
 at a read-to-write distance of 5 over frame boundaries, the 8-entry receive FIFO at 100 MHz in
 and 120 MHz out, the sustained rate with lanes busy 5 cycles in 6, the SRAM read path, the
 1.5 mm crossings, the receive capture window, the pad counts per edge, and the static drop and
@@ -237,6 +238,57 @@ runs r05 to r08, which the row names.
      - Run r12: ``make clock-check`` passes at all three corners, gated registers +0.007,
        +0.024 and +0.020 ns from the plain ones, sram leads 0.512 to 0.828 ns at the slow
        corner.
+   * - 25
+     - The clock tree is over-built and has no skew budget: 1,603 ``sg13g2_buf_16`` take
+       21.9 mW, the clock cells 26.3 mW of 67.5 mW, and the registers of ``clk`` spread over
+       0.824 ns at the slow corner (r13). Its matching aims at offsets measured in r10 and r11,
+       and one sram leads by 0.512 ns against 0.5 ns.
+     - serious
+     - The clock plan in the specification gives fanout, slew, buffer sizes and a skew budget
+       of 0.35 ns. ``flow/cts.tcl`` builds the tree of ``clk`` by construction from the
+       placement (balanced levels, buffers by load, no branch across a macro, gates beside
+       their trees), routes clock nets on Metal4 and Metal5 with their figures in the
+       estimate, and matches groups of up to 256 registers and each sram to the plan's own
+       aims. ``make clock-check`` fails over the budget, and on a copy with delay cells ahead
+       of one register.
+     - Run r17: clock cells 8.8 mW (26.3 mW), the registers of ``clk`` within 0.330, 0.198
+       and 0.141 ns and the gated ones -0.052, -0.028 and -0.015 ns from the plain ones at the
+       slow, typical and fast corners. Open: the srams lead by 0.331 to 0.533 ns, under the
+       plan's 0.5 ns, since the estimate misjudges the long trunk to the hub (r17, r18).
+   * - 26
+     - Hold at sign-off (+0.0725 ns, r12) is under the ECO's own repair margin of 0.08 ns.
+     - minor
+     - The ECO repairs hold with a margin of 0.10 ns, which keeps 0.02 ns for the wires of
+       its own cells.
+     - Run r17: hold +0.0899 ns at the fast corner in func (``spi_mosi`` to
+       ``u_spi.shift_q[0]``), +0.0936 ns in shift.
+   * - 27
+     - Every constant pin has a tie cell of its own: 7,334 tie cells (r13).
+     - minor
+     - Placement lets one tie cell serve up to 8 pins within 60 um; the sram bit-mask and test
+       pins keep their own. ``make tie-check`` holds both bounds on the final database and
+       fails on three copies it breaks.
+     - Run r17: 3,210 tie cells (7,334), at most 8 pins each; ``make tie-check`` failed on one
+       pin 61.3 um from its tie, which the tree stage's legalization moves (open), and on one
+       tie left serving no pin (mended in 2193d7f, not run in a whole run).
+   * - 28
+     - Cells on paths with slack to spare are not sized down (setup +1.145 ns, r12).
+     - minor
+     - Not fixed. ``repair_timing -recover_power`` after the tree resized about 600 cells,
+       which left 285 nets over the flow's 10% slew margin, so that ``repair_design`` then
+       added 433 buffers (dev run on the new netlist); the step was left out.
+     - open
+   * - 29
+     - Registers that hold their value most cycles run on the free clock: the event queues'
+       entries and the register file's settings and counters, 968 flip-flops with load
+       enables in the RTL (r13, ``make hold-activity``).
+     - minor
+     - One ``clock_gate`` per queue entry, one for the settings and one for the counters,
+       each enabled by the register's own load condition and opened under reset (commit
+       09f861f). The read-data registers (no enable) and the receive FIFO (``rx_clk``) stay.
+     - workload and every bench test unchanged (locked testbench), coverage 100% of lines and
+       99.2% of branches, mutants as before; run r17: sequential power 14.77 mW (19.48 mW in
+       r13).
 
 
 Mutants that no run at the ports can see

@@ -393,7 +393,8 @@ Each lane has a queue of 8 events. A push into a full queue is dropped and count
 lane's ``QUEUE0_DROPS`` or ``QUEUE1_DROPS``. The classifier's arbiter takes one event per
 cycle from the two queues in round-robin order. Events of one lane are classified in their
 queue order. Nothing downstream stalls the classifier, because the event transmitter drops
-records when it is full.
+records when it is full. Each of a queue's eight entries sits behind a ``clock_gate`` enabled
+by the write into that entry, with ``scan_en`` as the test enable.
 
 .. list-table:: Classifier arithmetic
    :header-rows: 1
@@ -480,6 +481,11 @@ load its shift register from the held word, which is stable by then. Whether the
 acknowledge arrived in time is sent to the host as the READY bit. The frame format and the
 register map are given in the Quelea-LPC interface.
 
+The settings registers sit behind one ``clock_gate``, enabled by a pending write, and the
+counters behind another, enabled by any event that can move a counter. Both gates are also
+open while the core reset is asserted, as the free clock was, so that a reset held from
+power-up still reaches their registers through the clock.
+
 
 Clocking and modes
 ------------------
@@ -555,7 +561,71 @@ ends on the first stage of a synchronizer.
 The clock tree of ``clk`` has its root at the north pad. It reaches the band through the gap
 between the macro columns, and the macros' clock pins are tapped about 0.7 ns ahead of the
 registers (see Timing budgets). The ``rx_clk`` tree starts at the south-west corner and runs
-along the west and south strips. The ``spi_sclk`` tree is local to the SPI slave.
+along the west and south strips. The ``spi_sclk`` tree is local to the SPI slave. Within
+each clock domain, the scan order walks the flip-flops behind each clock gate as a group of
+their own, so that a shift path joins two flip-flops of one branch of the tree.
+
+
+Clock tree
+----------
+
+The tree of ``clk`` is built by the flow's own script from the placed flip-flops. It is
+balanced by construction, and the remaining differences are matched with delay buffers by
+placement estimates against the figures below, which are the plan's own. No branch crosses
+a macro: every wire runs along a free row or down the gap between the macro columns, so the
+estimate sees the length that the router will route.
+
+.. list-table:: Clock plan
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - item
+     - value
+     - reason
+   * - loads per clock net
+     - at most 8
+     - the standard cells' ``default_max_fanout`` in the kit's Liberty, which sign-off
+       applies to clock nets too
+   * - clock pin slew, typical corner
+     - at most 0.150 ns
+     - sign-off's clock check. At the slow corner, where the same tree gives about 0.2 ns,
+       a scan flip-flop's clock-to-output grows by 0.034 ns from a 0.1 to a 0.17 ns edge and
+       its setup falls by 0.015 ns, so the edge costs about 0.02 ns of the period.
+   * - buffer of a net
+     - the smallest of ``sg13g2_buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` for up to 40,
+       80 and 160 fF and above
+     - each gives an output edge of about 0.1 ns at the typical corner at that load, and
+       ``buf_16`` costs eight times the internal energy of ``buf_2`` per edge
+   * - spread over all registers of ``clk``, routed and extracted, slow corner
+     - at most 0.35 ns
+     - about 4% of the period, which a register-to-register path loses at most from its setup
+       slack. At the fast corner the spread is under half of it (0.141 ns in r17), near a scan
+       flip-flop's clock-to-output of 0.17 ns less the hold uncertainty, so most shift paths
+       inside one branch need no hold cell.
+   * - registers behind clock gates against the plain ones, every corner
+     - mean within 0.10 ns
+     - as the port budgets count from the mean arrival
+   * - sram clock pins ahead of the mean of all registers, slow corner
+     - 0.5 to 0.9 ns, aimed at 0.70 ns
+     - the macro clock advance (see Timing budgets), with 0.05 ns kept to either end
+
+The registers are grouped by free row: the band is one group, and each channel and edge strip
+is split at the gap into a west and an east group. Each group gets a tree whose leaves and the
+level above take eight loads, split by place into halves of equal count, and whose upper
+levels take four, each buffer at the point whose farthest branch is shortest. A channel's
+tree hangs from a buffer at its mouth in the gap. Each clock gate stands beside the top
+buffer of its own registers' tree, and the gates form one more tree. A hub where the gap
+meets the middle of the band drives the band's tree and one distributor in the gap for the
+rows on either side. The srams' branches run from a hub in the band down the gap to a buffer
+at each pair of pins in a row, and from there along the row to a buffer at each pin.
+
+The matching aims every group of up to 256 registers (the second level of a big tree, the top
+of a small one) at the mean arrival of the latest group, and each sram at 0.70 ns ahead of
+all registers, with delay buffers ahead of the group's buffer or the sram's pin buffer. Delay
+goes ahead of the root when the srams cannot lead by enough. The inputs of the clock muxes keep
+their own latency, so that in test mode the receive and SPI domains are not clocked later than
+needed. The receive, SPI and event trees are built by OpenROAD's tree builder under their
+pinned sources.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -682,7 +752,9 @@ Floorplan
 ---------
 
 Utilization is the area of standard cells and macros over the core area, as OpenROAD and the
-sign-off command report it. The core is square at 52% after synthesis with scan flip-flops.
+sign-off command report it. The core was sized square at 52% for the netlist of release
+1.1, with scan flip-flops, and is held at that size (582 rows) with the die, pads and macros.
+The clock gates added for release 1.2 made the netlist smaller, so it now fills slightly less.
 
 .. list-table:: Core and die
    :header-rows: 1

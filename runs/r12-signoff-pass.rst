@@ -79,7 +79,7 @@ Figures
      - +0.074 ns
      - +0.0725 ns (func, fast), ``u_core.u_event_tx.sequence_q[6]_reg`` to
        ``g_entry[11].entry_q[64]_reg``; shift +0.073 ns at ``u_bank0_4`` ``A_DIN[62]``
-   * - shift setup (slow)
+   * - shift setup (slow), worst register endpoint
      - +18.96 ns
      - +18.96 ns
      - +19.34 ns
@@ -111,6 +111,11 @@ Figures
      - 99.6/98.7%, 93.3/95%
      - 99.6/98.7%, 93.3/95%
      - 99.6/98.7%, 93.3/95%
+
+The shift row gives the worst register endpoint of sign-off's shift table at the slow corner.
+The mode's worst, as sign-off reports it (``setup_slack_shift_slow_1p08V_125C_ns``), is
++18.78 ns at the output ``ev_data[0]`` from ``u_core.u_lane1.sample_q[19]_reg``, read on the r13
+rebuild of the same database.
 
 Hold is now set by a register-to-register path in the event queue at the fast corner
 (+0.0725 ns), 7.5 ps under the ECO's repair margin of 0.08 ns; the ECO's timer and sign-off

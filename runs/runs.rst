@@ -113,3 +113,51 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 53,709 cells, 55.9%
+   * - :doc:`r13-baseline`
+     - rebuild of release 1.1 to the final database, sign-off's power, power split and clock latency
+     - as r12
+     - 0.00
+     - as r12
+     - 0
+     - not run
+     - 53,709 cells, 67.508 mW
+   * - :doc:`r14-tree-trial`
+     - new tree and netlist to the final database (development build), clock check only
+     - +0.076 after the ECO
+     - 0.00
+     - not timed
+     - 0
+     - 0 router; not run
+     - 408 hold cells
+   * - :doc:`r15-upper-layer-clocks`
+     - clean checkout, stopped in the ECO after reading the routed clocks
+     - -1.197 before the ECO
+     - -2.43
+     - -0.417 before the ECO
+     - 0
+     - 0 router; not run
+     - 144 hold cells after the tree
+   * - :doc:`r16-averaged-clock-figures`
+     - clean checkout, stopped in the ECO after reading the routed clocks
+     - -1.510 before the ECO
+     - -2.32
+     - -0.317 before the ECO
+     - 0
+     - 0 router; not run
+     - 212 hold cells after the tree
+   * - :doc:`r17-power-whole-run`
+     - GDS from a clean checkout, whole sign-off and every own check: SIGNOFF PASS, own clock-tree, tie and power checks failed
+     - +0.662
+     - 0.00
+     - +0.0899 (func, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 47,042 cells, 45.138 mW
+   * - :doc:`r18-trunk-repeaters-trial`
+     - trial of r17's placement to detailed routing, clock check only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 71 clock repeaters

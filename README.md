@@ -10,11 +10,20 @@ IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
 ![Routed chip](runs/img/r12-routed.png)
 
-The chip is **signed off**: run r12, a whole `make signoff` from a clean checkout (commit
-68269c6, with `signoff/pending` of 27d8eb5), printed `SIGNOFF PASS quelea: 29 passed`, and every
-own check of `make signoff` passed in the same run ([r12 record](runs/r12-signoff-pass.rst)).
-`signoff/pending` is empty. `signoff run --release` on the same database also printed
-`SIGNOFF PASS quelea: 30 passed` (record included).
+Release 1.1 (commit 9ba32fa) is **signed off**: run r12, a whole `make signoff` from a clean
+checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own check of `make signoff`
+passed in the same run ([r12 record](runs/r12-signoff-pass.rst)). `signoff run --release` on the
+same database also printed `SIGNOFF PASS quelea: 30 passed` (record included).
+
+The main branch carries the power recovery for release 1.2, which has **not** been signed off
+yet: a clock tree built by the flow's own script to a skew budget, shared tie cells, clock
+gates on the event queues and the register file, and scan chains ordered by clock gate. Its
+latest whole run is r17 (commit d412703, [record](runs/r17-power-whole-run.rst)): `SIGNOFF
+PASS quelea: 29 passed`, but three own checks of `make signoff` failed, the clock-tree check on
+the srams' lead at the slow corner (0.331 to 0.533 ns against the plan's 0.5 to 0.9 ns), the tie
+check and the power split, so it is not signed off. Commit 2193d7f mends the power split and one
+of the two tie faults; no whole run has used it yet. The section Power recovery gives the state
+of each target; the table below gives release 1.1's figures from r12.
 
 ## Targets and results
 
@@ -38,11 +47,51 @@ Every figure comes from run r12 unless another run is named.
 | DRC, LVS | no violation | DRC 0 markers (the kit's decks, 863 rules and density); LVS clean; 0 router violations | [r12](runs/r12-signoff-pass.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
-[signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending). The shift row gives the worst register endpoint; the mode's
+worst as sign-off reports it is +18.78 ns at `ev_data[0]` from `u_lane1.sample_q[19]_reg`, and
+func's is +1.145 ns at `u_lane1.off_threshold_q[13]_reg` from `u_lane1.word_q[25]_reg` (r12, read
+again on the r13 rebuild).
+
+## Power recovery
+
+Release 1.1 is the baseline ([r13](runs/r13-baseline.rst), a rebuild of 9ba32fa that matches r12
+to the last digit). Power is sign-off's `power_mw` at the typical corner with the activity of the
+workload bench on the final netlist in func; `make power-groups` splits it by group.
+
+| figure | r13 (release 1.1) | r17 | target |
+|---|---|---|---|
+| `power_mw` | 67.508 mW | 45.138 mW (-33.1%) | at least 20% lower: met |
+| `clock_power_mw` (tree cells, gates, muxes) | 26.277 mW | 8.825 mW (-66.4%) | at least 50% lower: met |
+| `sequential_power_mw` | 19.482 mW | 14.771 mW | |
+| `combinational_power_mw` | 5.361 mW | 5.153 mW | |
+| `macro_power_mw`, `pad_power_mw`, leakage | 8.255, 8.133, 0.017 mW | 8.254, 8.135, 0.015 mW | |
+| hold cells | 769 | 484 (-37%) | at least halved: not met |
+| tie cells | 7,334 | 3,210 (-56%) | at least halved: met |
+| clock tree buffers, delay cells and dummy loads | 2,247 | 1,601 | |
+| worst setup, func, slow | +1.145 ns | +0.662 ns | at least +0.42 ns: met |
+| worst hold | +0.0725 ns | +0.0899 ns (func, fast) | at least +0.08 ns: met |
+| logic cells, placed cells | 32,784, 53,709 | 31,324, 47,042 | |
+
+The clock plan of the specification gives fanout, slew, buffer sizes and a skew budget; the own
+clock-tree check holds the registers of `clk` to 0.35 ns at the slow corner, the srams to 0.5 to
+0.9 ns ahead of them and the gated registers to 0.10 ns of the plain ones.
+
+| clock plan, routed and extracted | r13 (release 1.1) | r17 |
+|---|---|---|
+| spread of all registers of `clk`, slow / typical / fast (at most 0.35 ns at slow) | 0.824 / 0.547 / 0.412 ns | 0.330 / 0.198 / 0.141 ns |
+| gated against plain registers, slow / typical / fast (within 0.10 ns) | +0.007 / +0.024 / +0.020 ns | -0.052 / -0.028 / -0.015 ns |
+| srams ahead of all registers, slow (0.5 to 0.9 ns) | 0.512 to 0.828 ns | 0.331 to 0.533 ns, fails |
+| worst clock pin slew, typical (at most 0.150 ns) | 0.066 ns | 0.113 ns |
+
+The srams' lead is short because the placement estimate that the matching uses put the 1.1 mm
+trunk from the root to the hub at 0.751 ns, against 0.394 ns extracted (r17). A trial with
+repeaters on every long clock wire brought the lead inside the plan, but spread the registers
+over 0.464 ns ([r18](runs/r18-trunk-repeaters-trial.rst)). Runs r14 to r16 tried other layer
+settings for the clock wires ([runs](runs/runs.rst)).
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this section. Its views (GDS, LEF, Liberty at the slow,
+Release 1.1 is commit 9ba32fa. Its views (GDS, LEF, Liberty at the slow,
 typical and fast corners, netlists, SPEF and the SDC of both modes) are built by `make views`
 and listed in the integration guide's Hand-off views. The run behind it is r12, the whole
 `make signoff` from a clean checkout described above: SIGNOFF PASS and every own check passed.
@@ -50,6 +99,11 @@ and listed in the integration guide's Hand-off views. The run behind it is r12, 
 with the run's figures within 2% of `runs/signoff.csv`. Against release 1.0 (run r10, SIGNOFF
 FAIL on DRC), the flow changed the active, poly and Metal2 fill, the pad straps' clearance and
 the clock tree's matching (r11 and r12 records); the RTL is unchanged.
+
+Release 1.1 is rebuilt from its own commit, whose flow and RTL differ from main's:
+`git checkout 9ba32fa`, then `make signoff THREADS=8` with an empty build folder. Run r13 did
+this to the final database and matched r12 to the last digit. `runs/signoff.csv` on main is
+still r12's record, since no later run has been signed off.
 
 ## Known limits
 
@@ -60,14 +114,20 @@ the clock tree's matching (r11 and r12 records); the RTL is unchanged.
 - Lane 1's write buses start just below the band, in the column gap between its S1 banks, and
   two nets of each cross the band's midline (bus plan).
 - The equivalence check rests 13 of 19,970 compare points on random simulation, not a proof.
-- The clock tree is matched on placement estimates with aims measured against extraction in
-  r10 and r11 (gated registers -0.12 ns, sram lead 0.87 ns). The outer srams' clock branches
-  detour round the middle row's sram, so the srams' leads spread over 0.32 ns, and `u_bank1_4`
-  passes the clock plan's 0.5 ns with 0.012 ns to spare (r12). A changed placement needs the
-  aims measured again.
-- Hold at sign-off is +0.0725 ns on an event-queue path at the fast corner, 7.5 ps under the
-  ECO's repair margin of 0.08 ns. The ECO read +0.082 ns after its repair, before its new nets
-  were routed and extracted (r12).
+- Release 1.1's clock tree is matched on placement estimates with aims measured against
+  extraction in r10 and r11, its srams lead by 0.512 to 0.828 ns, and its hold at sign-off is
+  +0.0725 ns, 7.5 ps under the ECO's margin of 0.08 ns (r12).
+- Main's tree is matched by placement estimates to the plan's own aims, but those estimates
+  do not track extraction: in r14 to r17 the routed registers arrived 0.2 to 0.4 ns earlier
+  or later against the srams than estimated, depending on how the long trunks and the leaves
+  were routed, so the srams' lead has not stayed inside 0.5 to 0.9 ns in every run.
+- Lane 1's base-step paths (`u_lane1.base0_step_q`, `base1_step_q`) lose 0.8 to 2.0 ns of setup
+  between global and detailed routing on main's placement, where single-drive cells drive 100
+  to 140 fF of wire in the south channel; the ECO repairs them, short of its 0.5 ns margin.
+- `make tie-check` fails on main's flow: one pin lies 61.3 um from its tie cell against the
+  60 um reach, after the tree stage's legalization (r17, and a tree stage on r17's placement).
+- `repair_timing -recover_power` is not used: after the tree it broke the flow's slew margin on
+  285 nets, and `repair_design` then added 433 buffers.
 
 ## Tools
 
@@ -89,7 +149,10 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make floorplan pdn place` | pads, macros, power grid and placement, `build/flow/3_place.odb` |
 | `make cts route` | clock trees with hold repair in func and shift, global and detailed routing |
 | `make eco final gds views` | the ECO stage on the routed database with its design-rule check, fill, GDS and hand-off views in `build/flow/views` |
-| `make signoff` | the whole `signoff run` on the final database, then every own check: scan shift, four-state reset, clock trees, floorplan, current density, pad list, TM2.bR and the netlist bench. Each runs whatever the others give, and the target fails at the end if any failed; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the whole `signoff run` on the final database, then every own check: scan shift, four-state reset, clock trees, floorplan, current density, pad list, TM2.bR, the netlist bench, tie cells and the power split. Each runs whatever the others give, and the target fails at the end if any failed; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make power-groups` | sign-off's power of the final database split by group (srams, clock network, registers, logic, repair buffers, pads) and cells by kind, from the files of the last `make signoff` |
+| `make tie-check` | every tie net within 8 loads and 60 um on the final database (`TIE_DB` names another) |
+| `make hold-activity` | the registers that hold their value under the sign-off workload, with their clock gates and load enables |
 | `make bus-report` | bus plan and board timing figures of the final database at the slow and fast corners |
 | `make scan-sim xcheck` | scan shift through all chains and the four-state reset simulation on a gate netlist |
 | `make pad-list tm2-check` | the pad and bonding list against the integration guide, and TM2.bR on the final GDS |
@@ -118,4 +181,8 @@ The RTL is frozen at commit 3af8a23. Later RTL changes need a reason from a repo
 or a failing test. One synthesis change followed the review of r08: `flow/synth.tcl` keeps the
 lockstep registers of each lane (row, write row, bank enables, issue, index and bank stages) and
 each bank's read flag as its own, so that lane 0's banks are no longer driven from lane 1's
-registers across the band. The RTL itself is unchanged.
+registers across the band. One RTL change followed the power review of release 1.1 (run r13,
+`make hold-activity`): commit 09f861f puts a clock gate on each entry of the two event queues
+and on the register file's settings and counters, whose registers held their value in nearly
+every cycle of the sign-off workload. Each gate is enabled by the load condition that the RTL
+already had, and the locked testbench passes unchanged.
