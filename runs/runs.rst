@@ -161,3 +161,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - not run
      - 71 clock repeaters
+   * - :doc:`r19-trunk-repeaters-only`
+     - trial to detailed routing, clock check only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router; not run
+     - 34 clock repeaters

@@ -86,8 +86,10 @@ clock-tree check holds the registers of `clk` to 0.35 ns at the slow corner, the
 The srams' lead is short because the placement estimate that the matching uses put the 1.1 mm
 trunk from the root to the hub at 0.751 ns, against 0.394 ns extracted (r17). A trial with
 repeaters on every long clock wire brought the lead inside the plan, but spread the registers
-over 0.464 ns ([r18](runs/r18-trunk-repeaters-trial.rst)). Runs r14 to r16 tried other layer
-settings for the clock wires ([runs](runs/runs.rst)).
+over 0.464 ns ([r18](runs/r18-trunk-repeaters-trial.rst)), and with repeaters on the trunks only
+the lead held (0.668 to 0.801 ns) but the registers spread over 0.490 ns
+([r19](runs/r19-trunk-repeaters-only.rst)). Runs r14 to r16 tried other layer settings for the
+clock wires ([runs](runs/runs.rst)). Main's flow is r17's tree.
 
 ## Release 1.1
 
