@@ -161,7 +161,7 @@ $(BUILD)/stamps/groute.md5: $(BUILD)/4_cts.odb $(SDC) flow/config.tcl flow/open.
 $(BUILD)/stamps/droute.md5: $(BUILD)/5_1_grt.odb $(SDC) flow/config.tcl flow/open.tcl flow/droute.tcl flow/antennas.tcl
 $(BUILD)/stamps/eco.md5: $(BUILD)/5_2_route.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/extract.tcl \
     flow/route_layers.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/drv.tcl \
-    flow/eco_check.tcl
+    flow/eco_check.tcl flow/clock_balance.tcl
 $(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb $(SDC) flow/config.tcl flow/open.tcl flow/extract.tcl flow/finish.tcl \
     flow/routed_image.py
 $(BUILD)/stamps/gds.md5: $(BUILD)/6_final.def flow/config.tcl flow/gds.py
@@ -222,6 +222,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/groute.md5
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/droute.md5
 	$(call run,5_2_route,$(OPENROAD) flow/droute.tcl)
 
+# clock balancing on the routed database with its extracted parasitics, a round at a time: delay
+# cells ahead of the early parts of the tree, a reroute of the touched nets and a fresh extraction.
+# The second round corrects what the first round's routing moved, and adds nothing once settled.
+CLOCK_ROUNDS := 1 2
+
 # the last repairs on the routed database, one mode and corner a session with the parasitics of its
 # wires, then one session that legalizes the new cells and reroutes the touched nets. A second round
 # sizes up what a fresh extraction still shows over a slew, capacitance or fanout limit, and the
@@ -229,8 +234,20 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/droute.md5
 ECO_SESSIONS := func_slow func_fast shift_slow shift_fast
 DRV_SESSIONS := func_slow func_typ shift_slow shift_typ
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
-	$(call run,5_3_eco_extract,ECO_INPUT=5_2_route.odb ECO_SPEF=5_3_eco_input $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco_func_slow,ECO_MODE=func ECO_CORNER=slow ECO_INPUT=5_2_route.odb \
+	input=5_2_route.odb; for round in $(CLOCK_ROUNDS); do \
+	    ECO_INPUT=$$input ECO_SPEF=5_3_clock_$${round}_input $(OPENROAD) flow/eco_extract.tcl \
+	    > $(BUILD)/logs/5_3_clock_$${round}_extract.log 2>&1 || exit 1; \
+	    ECO_INPUT=$$input ECO_SPEF=5_3_clock_$${round}_input ECO_OUTPUT=5_3_clock_$$round.odb \
+	    $(OPENROAD) flow/clock_balance.tcl > $(BUILD)/logs/5_3_clock_$$round.log 2>&1 || exit 1; \
+	    cat $(BUILD)/reports/5_3_clock_$$round.txt; \
+	    if grep -q '^cells .' $(BUILD)/5_3_clock_$${round}_touched.txt; then \
+	    ECO_INPUT=5_3_clock_$$round.odb ECO_OUTPUT=5_3_clock_$${round}_route.odb \
+	    ECO_TOUCHED=5_3_clock_$${round}_touched.txt $(OPENROAD) flow/eco_route.tcl \
+	    > $(BUILD)/logs/5_3_clock_$${round}_route.log 2>&1 || exit 1; \
+	    else cp $(BUILD)/$$input $(BUILD)/5_3_clock_$${round}_route.odb; fi; \
+	    input=5_3_clock_$${round}_route.odb; done; cp $(BUILD)/$$input $(BUILD)/5_3_clock.odb
+	$(call run,5_3_eco_extract,ECO_INPUT=5_3_clock.odb ECO_SPEF=5_3_eco_input $(OPENROAD) flow/eco_extract.tcl)
+	$(call run,5_3_eco_func_slow,ECO_MODE=func ECO_CORNER=slow ECO_INPUT=5_3_clock.odb \
 	    ECO_OUTPUT=5_3_eco_func_slow.odb $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_func_fast,ECO_MODE=func ECO_CORNER=fast ECO_INPUT=5_3_eco_func_slow.odb \
 	    ECO_OUTPUT=5_3_eco_func_fast.odb $(OPENROAD) flow/eco.tcl)

@@ -487,6 +487,9 @@ foreach gate $gates {
     lappend gate_pins [$gate findITerm CLK]
 }
 set gate_top [build_tree clk_gates $gate_pins]
+# its top buffer stands beside the hub, so that the root's net is one trunk down the gap
+lassign [point [expr {$gap_x - 10}] [expr {$band_y - 30}]] x y
+[$gate_top getInst] setLocation [expr {round($x)}] [expr {round($y)}]
 
 # trunk of the registers
 # The hub stands where the gap meets the middle of the band. It drives the band's tree and one
@@ -565,6 +568,46 @@ dict for {pin_y iterms} $pin_rows {
         dict set sram_buffers [$iterm getInst] $buffer
     }
 }
+# repeaters on long clock wires
+# The estimate gives every clock wire one resistance per micron, while the router puts long wires
+# on the upper layers and short ones on the lower: in r17 the 1.1 mm trunk from the root to the hub
+# took 0.751 ns by estimate and 0.394 ns extracted, and the srams' lead came out 0.3 ns short. The
+# error grows with the square of a wire's length, so on the trunks every load over 400 um from
+# its driver gets repeaters at equal steps on the straight line between them, which runs down the
+# gap or along a free row. The balanced trees keep their wires, since a repeater on one branch of
+# a group and not on its neighbour would unbalance them below the matched level (r18).
+set repeat_um 400.0
+set repeated 0
+set trunks [list $clk_core $sram_net]
+foreach net $tree_nets {
+    if {[regexp {^clk_(hub|rows_\w+|\w+_mouth|sram_hub|sram_row_\d+)_net$} [$net getName]]} {
+        lappend trunks $net
+    }
+}
+foreach net $trunks {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [center $driver] dx dy
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [center $iterm] x y
+        set steps [expr {int(ceil([um [expr {abs($x - $dx) + abs($y - $dy)}]] / $repeat_um))}]
+        for {set step 1} {$step < $steps} {incr step} {
+            set buffer [buffer_before $iterm sg13g2_buf_8 clk_repeat]
+            $buffer setLocation [expr {round($dx + ($x - $dx) * double($step) / $steps)}] \
+                [expr {round($dy + ($y - $dy) * double($step) / $steps)}]
+            lappend tree_nets [[$buffer findITerm X] getNet]
+            lappend tree_buffers $buffer
+            incr repeated
+        }
+    }
+}
+puts "long clock wires: $repeated repeaters"
+
 global_connect
 detailed_placement
 puts "clock tree of clk: [llength $tree_buffers] buffers in balanced trees, [llength $tree_nets] nets"
@@ -690,7 +733,8 @@ detailed_placement
 # The registers' groups (each row region, each clock gate's registers) are brought to the latest
 # group's mean arrival with delay buffers ahead of their top buffer, and each sram to the clock
 # plan's lead of 0.7 ns ahead of the mean of all registers, by placement estimates at the slow
-# corner. Delay goes ahead of the root when the srams cannot lead by enough.
+# corner. Delay goes ahead of the root when the srams cannot lead by enough. The groups' own trees
+# still extract up to 0.3 ns off this estimate, which the balancing on the routed database removes.
 set sram_lead_ns 0.70
 set tolerance_ns 0.03
 set delay_master sg13g2_buf_1

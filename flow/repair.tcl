@@ -20,11 +20,13 @@ if {$mode eq "func" && $::env(REPAIR_CORNER) eq "slow"} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
 
-# the margin covers the hold that the srams and the spi inputs lost between estimate and extraction
+# The margin is small, because the tree is balanced again on the routed database and the repair
+# there, with extracted parasitics, keeps 0.1 ns. Cells added here on placement estimates would
+# stay where the final clock no longer needs them.
 # In shift the receive inputs and scan_en meet the test clock late in its tree, and scan paths
 # between neighbours have no logic, so those get their delay here. The func sessions come first,
 # because this one sees only the test clock and would not notice a receive path losing setup.
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # A delay cell that lands on a long trunk drives it with a slew of several nanoseconds, so the
 # design rules are repaired again behind the hold buffers.
