@@ -224,8 +224,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/droute.md5
 
 # clock balancing on the routed database with its extracted parasitics, a round at a time: delay
 # cells ahead of the early parts of the tree, a reroute of the touched nets and a fresh extraction.
-# The second round corrects what the first round's routing moved, and adds nothing once settled.
-CLOCK_ROUNDS := 1 2
+# The later rounds correct what the earlier rounds' routing moved, and add nothing once settled.
+CLOCK_ROUNDS := 1 2 3
 
 # the last repairs on the routed database, one mode and corner a session with the parasitics of its
 # wires, then one session that legalizes the new cells and reroutes the touched nets. A second round

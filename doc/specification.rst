@@ -572,8 +572,11 @@ Clock tree
 The tree of ``clk`` is built by the flow's own script from the placed flip-flops. It is
 balanced by construction, and the remaining differences are matched with delay buffers by
 placement estimates against the figures below, which are the plan's own. No branch crosses
-a macro: every wire runs along a free row or down the gap between the macro columns, so the
-estimate sees the length that the router will route.
+a macro: every wire runs along a free row or down the gap between the macro columns. The
+placement estimate gives every clock wire one resistance per micron, while the router puts
+long wires on the upper layers, so long nets extract faster than estimated. The trunks get
+repeaters every 400 um, and the tree is balanced once more on the routed database with its
+extracted parasitics (Balancing on the routed database).
 
 .. list-table:: Clock plan
    :header-rows: 1
@@ -606,8 +609,11 @@ estimate sees the length that the router will route.
      - mean within 0.10 ns
      - as the port budgets count from the mean arrival
    * - sram clock pins ahead of the mean of all registers, slow corner
-     - 0.5 to 0.9 ns, aimed at 0.70 ns
-     - the macro clock advance (see Timing budgets), with 0.05 ns kept to either end
+     - 0.5 to 0.9 ns, aimed at 0.70 ns when the tree is built and at 0.68 to 0.80 ns on the
+       routed database
+     - the macro clock advance (see Timing budgets), with 0.05 ns kept to either end. The
+       routed aim stands above the middle, since the srams' data inputs are the first to
+       miss hold at the fast corner when the lead is short.
 
 The registers are grouped by free row: the band is one group, and each channel and edge strip
 is split at the gap into a west and an east group. Each group gets a tree whose leaves and the
@@ -626,6 +632,25 @@ goes ahead of the root when the srams cannot lead by enough. The inputs of the c
 their own latency, so that in test mode the receive and SPI domains are not clocked later than
 needed. The receive, SPI and event trees are built by OpenROAD's tree builder under their
 pinned sources.
+
+Balancing on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups' own trees extract up to 0.3 ns off their placement estimate, so the estimate
+alone cannot hold the spread. Before the timing repairs of the ECO stage, two rounds of
+balancing run on the routed database, and a third that normally finds nothing to do. Each
+round extracts the parasitics, times every
+register of ``clk`` at the slow corner, and sets a window of 0.22 ns under the latest
+register. Where the srams would then lead the registers' mean by less than 0.68 ns, the
+window moves up to centre them on 0.74 ns. Chains of delay cells (``sg13g2_buf_1``, about
+0.09 ns each at the slow corner) go ahead of the highest tree buffer whose registers all fit
+the window, or ahead of a register's own clock pin where its net also drives an sram, a clock
+mux or the reset synchronizer, and an sram that leads by more than 0.80 ns gets a chain ahead
+of its own buffer. The cell next to a buffer of large input capacitance is ``buf_2`` or
+``buf_4``, because ``buf_1`` driving a ``buf_16`` took 0.23 ns instead of 0.09 ns (r21). The
+touched nets are then rerouted. No register is moved later than the latest one, so the spread
+can only shrink, and each round corrects what the previous round's routing moved. A round
+adds nothing when the spread is within 0.28 ns and every lead within 0.68 to 0.80 ns.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1

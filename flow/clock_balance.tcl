@@ -151,30 +151,45 @@ proc span {iterms} {
     list $low $high [expr {$sum / [llength $iterms]}]
 }
 
-# delay of one delay cell ahead of a tree buffer at this corner, from one trial cell
-proc insert_delay {iterm count} {
-    set block [ord::get_db_block]
-    set cells {}
-    for {set index 0} {$index < $count} {incr index} {
-        set number 0
-        while {[$block findInst clk_balance_$number] ne "NULL"} {
-            incr number
-        }
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_master] clk_balance_$number]
-        $cell setLocation {*}[[$iterm getInst] getLocation]
-        $cell setPlacementStatus PLACED
-        set net [$iterm getNet]
-        set output [odb::dbNet_create $block clk_balance_${number}_net]
-        $output setSigType CLOCK
-        $iterm disconnect
-        $iterm connect $output
-        [$cell findITerm X] connect $output
-        [$cell findITerm A] connect $net
-        lappend ::touched_nets [$net getName] [$output getName]
-        lappend ::touched_cells [$cell getName]
-        lappend cells $cell
+# one delay cell ahead of a clock pin or tree node, placed at it, and its removal
+proc add_cell {iterm {master ""}} {
+    if {$master eq ""} {
+        set master $::delay_master
     }
-    return $cells
+    set block [ord::get_db_block]
+    set number 0
+    while {[$block findInst clk_balance_$number] ne "NULL"} {
+        incr number
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_balance_$number]
+    $cell setLocation {*}[[$iterm getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set output [odb::dbNet_create $block clk_balance_${number}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$cell findITerm X] connect $output
+    [$cell findITerm A] connect $net
+    return $cell
+}
+
+proc remove_cell {cell} {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+}
+
+proc now {iterm} {
+    sta::worst_slack_cmd max
+    lindex [arrival [pin_of $iterm]] 1
 }
 
 set time $registers
@@ -186,22 +201,23 @@ dict for {iterm arrival} $sram_pins {
     puts $report [format "  sram %-36s lead %.3f ns" [[$iterm getInst] getName] [expr {$mean - $arrival}]]
 }
 
-set touched_nets {}
-set touched_cells {}
+# the delay of one cell between two delay cells, from a trial ahead of one register
+# A net whose pins change loses its extracted parasitics in this session, so only the cell between
+# the two new ones is timed. Legalization sets the cells of a chain some microns apart, and in r21
+# each routed cell took 0.12 to 0.15 ns against 0.09 ns without wire, so each new net is given the
+# 6 fF of such a wire.
+set chain_wire_pf 0.006
 set probe [lindex [dict keys $registers] 0]
-set before [lindex [arrival [pin_of $probe]] 1]
-set trial [insert_delay $probe 1]
-sta::worst_slack_cmd max
-set step_ns [expr {[lindex [arrival [pin_of $probe]] 1] - $before}]
-puts $report [format "delay cell %s: %.3f ns at one register" $delay_master $step_ns]
-set trial_net [[[lindex $trial 0] findITerm X] getNet]
-set input_net [[[lindex $trial 0] findITerm A] getNet]
-$probe disconnect
-$probe connect $input_net
-odb::dbInst_destroy [lindex $trial 0]
-odb::dbNet_destroy $trial_net
-set touched_nets {}
-set touched_cells {}
+set trial [add_cell $probe]
+set chained [add_cell $probe]
+foreach cell [list $trial $chained] {
+    set_load $chain_wire_pf [get_nets [[[$cell findITerm X] getNet] getName]]
+}
+set after [now $probe]
+remove_cell $chained
+set step_ns [expr {$after - [now $probe]}]
+remove_cell $trial
+puts $report [format "delay cell %s: %.3f ns in a chain" $delay_master $step_ns]
 if {$step_ns < 0.05 || $step_ns > 0.4} {
     error [format "delay cell step of %.3f ns is not plausible" $step_ns]
 }
@@ -228,24 +244,55 @@ if {$settled} {
     puts $report [format "window %.3f to %.3f ns" $bottom $top]
 }
 
-# delay cells ahead of a clock pin or tree node whose registers span low to high: the count that
-# centres them in the window, or lifts them as far as the latest register allows
+# delay cells ahead of a clock pin or tree node whose registers span low to high: the fewest that
+# lift the earliest into the window, or as many as the latest register allows. A larger move would
+# only add cells and carry more of the tree away from its routed state. The cell next to the node
+# is sized by the node's input capacitance, so that each cell of the chain drives about the load
+# of a small buffer and takes one step.
+set touched_nets {}
+set touched_cells {}
+proc input_cap_ff {iterm} {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    set port [lindex [get_lib_pins -quiet */$key] 0]
+    if {$port eq ""} {
+        error "no Liberty pin $key"
+    }
+    expr {1000.0 * [get_property $port capacitance]}
+}
+
+proc add_delay {iterm aim limit} {
+    set count [expr {int(ceil($aim / $::step_ns - 0.25))}]
+    while {$count > 0 && $count * $::step_ns > $limit} {
+        incr count -1
+    }
+    if {$count == 0} {
+        return 0
+    }
+    set cap [input_cap_ff $iterm]
+    set master [expr {$cap <= 3.0 ? "sg13g2_buf_1" : ($cap <= 6.0 ? "sg13g2_buf_2" :
+        ($cap <= 12.0 ? "sg13g2_buf_4" : "sg13g2_buf_8"))}]
+    lappend ::touched_nets [[$iterm getNet] getName]
+    set last [add_cell $iterm $master]
+    set cells [list $last]
+    for {set index 1} {$index < $count} {incr index} {
+        lappend cells [add_cell [$last findITerm A]]
+    }
+    foreach cell $cells {
+        lappend ::touched_cells [$cell getName]
+        lappend ::touched_nets [[[$cell findITerm X] getNet] getName]
+    }
+    return $count
+}
+
 proc delay_to_window {iterm registers low high} {
     if {$low >= $::bottom} {
         return 0
     }
-    set room [expr {$::top - $high}]
-    set need [expr {$::bottom - $low}]
-    set aim [expr {$need <= $room ? ($need + $room) / 2 : $room}]
-    set count [expr {int(round($aim / $::step_ns))}]
-    while {$count > 0 && $count * $::step_ns > $room + 0.02} {
-        incr count -1
-    }
-    if {$count > 0} {
-        insert_delay $iterm $count
-        foreach register $registers {
-            dict set ::time $register [expr {[dict get $::time $register] + $count * $::step_ns}]
-        }
+    set room [expr {$::top - $high + 0.02}]
+    set aim [expr {min($::bottom - $low + 0.02, $room)}]
+    set count [add_delay $iterm $aim $room]
+    foreach register $registers {
+        dict set ::time $register [expr {[dict get $::time $register] + $count * $::step_ns}]
     }
     return $count
 }
@@ -289,11 +336,8 @@ dict for {iterm arrival} $sram_pins {
     set lead [expr {$mean - $arrival}]
     set node [tree_input $iterm]
     if {!$settled && $lead > $sram_lead_ns + $sram_lead_tolerance_ns && $node ne "NULL"} {
-        set count [expr {int(round(($lead - $sram_lead_ns) / $step_ns))}]
-        if {$count > 0} {
-            insert_delay $node $count
-            incr sram_cells $count
-        }
+        set limit [expr {$lead - $sram_lead_ns + $sram_lead_tolerance_ns}]
+        incr sram_cells [add_delay $node [expr {$lead - $sram_lead_ns}] $limit]
     }
 }
 puts $report "srams: $sram_cells delay cells"
