@@ -297,6 +297,12 @@ proc delay_to_window {iterm registers low high} {
     return $count
 }
 
+# The new nets get their global routes in this session, as the repair sessions' nets do; a net
+# made outside an incremental global route has no guide, and the detailed router leaves it open.
+source flow/route_layers.tcl
+remove_fillers
+global_route -start_incremental
+
 set nodes [lsort -integer -stride 2 -index 1 $depth]
 set added 0
 set moved 0
@@ -342,6 +348,24 @@ dict for {iterm arrival} $sram_pins {
 }
 puts $report "srams: $sram_cells delay cells"
 
+
+# legalize the new cells only
+set moving {}
+foreach name $touched_cells {
+    dict set moving $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
 close $report
 
 set channel [open $build_dir/${stage}_touched.txt w]

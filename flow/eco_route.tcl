@@ -65,6 +65,18 @@ global_route -end_incremental -congestion_report_file $reports/[file rootname $:
 set drc_report $reports/[file rootname $::env(ECO_OUTPUT)]_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
+# every touched net with two or more pins must have wires now
+set open {}
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend open $name
+    }
+}
+if {[llength $open] > 0} {
+    error "eco: [llength $open] touched nets are left without wires: [lrange $open 0 9]"
+}
+
 set antenna_reports $reports/[file rootname $::env(ECO_OUTPUT)]_antennas
 source flow/antennas.tcl
 set stage [file rootname $::env(ECO_OUTPUT)]
