@@ -228,7 +228,9 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/droute.md5
 CLOCK_ROUNDS := 1 2 3
 
 # the last repairs on the routed database, one mode and corner a session with the parasitics of its
-# wires, then one session that legalizes the new cells and reroutes the touched nets. A second round
+# wires, then one session that legalizes the new cells and reroutes the touched nets. The repairs
+# run twice, because the reroute moves the sram inputs' hold and lane 1's setup by up to 0.3 ns
+# (r22), and the second round sees the first round's cells extracted. A last round
 # sizes up what a fresh extraction still shows over a slew, capacitance or fanout limit, and the
 # stage fails if any pin is left over one at the slow or typical corner in either mode
 ECO_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -257,8 +259,18 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
 	    ECO_OUTPUT=5_3_eco_shift_fast.odb $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_route,ECO_INPUT=5_3_eco_shift_fast.odb ECO_OUTPUT=5_3_eco_route.odb \
 	    ECO_TOUCHED="$(foreach session,$(ECO_SESSIONS),5_3_eco_$(session)_touched.txt)" $(OPENROAD) flow/eco_route.tcl)
-	$(call run,5_4_drv_extract,ECO_INPUT=5_3_eco_route.odb ECO_SPEF=5_4_drv_input $(OPENROAD) flow/eco_extract.tcl)
-	input=5_3_eco_route.odb; for session in $(DRV_SESSIONS); do \
+	$(call run,5_3_eco2_extract,ECO_INPUT=5_3_eco_route.odb ECO_SPEF=5_3_eco2_input $(OPENROAD) flow/eco_extract.tcl)
+	input=5_3_eco_route.odb; for session in $(ECO_SESSIONS); do \
+	    ECO_MODE=$${session%_*} ECO_CORNER=$${session#*_} ECO_INPUT=$$input ECO_SPEF=5_3_eco2_input \
+	    ECO_OUTPUT=5_3_eco2_$$session.odb $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_3_eco2_$$session.log 2>&1 \
+	    || exit 1; cat $(BUILD)/reports/5_3_eco2_$$session.txt; input=5_3_eco2_$$session.odb; done
+	if grep -q '^cells .' $(foreach session,$(ECO_SESSIONS),$(BUILD)/5_3_eco2_$(session)_touched.txt); then \
+	    ECO_INPUT=5_3_eco2_shift_fast.odb ECO_OUTPUT=5_3_eco2_route.odb \
+	    ECO_TOUCHED="$(foreach session,$(ECO_SESSIONS),5_3_eco2_$(session)_touched.txt)" \
+	    $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_3_eco2_route.log 2>&1 || exit 1; \
+	    else cp $(BUILD)/5_3_eco_route.odb $(BUILD)/5_3_eco2_route.odb; fi
+	$(call run,5_4_drv_extract,ECO_INPUT=5_3_eco2_route.odb ECO_SPEF=5_4_drv_input $(OPENROAD) flow/eco_extract.tcl)
+	input=5_3_eco2_route.odb; for session in $(DRV_SESSIONS); do \
 	    ECO_MODE=$${session%_*} ECO_CORNER=$${session#*_} ECO_INPUT=$$input ECO_SPEF=5_4_drv_input \
 	    ECO_STAGE=5_4_drv_$$session ECO_OUTPUT=5_4_drv_$$session.odb $(OPENROAD) flow/eco_check.tcl \
 	    > $(BUILD)/logs/5_4_drv_$$session.log 2>&1 || exit 1; input=5_4_drv_$$session.odb; done
@@ -266,7 +278,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
 	    ECO_INPUT=5_4_drv_shift_typ.odb ECO_OUTPUT=5_4_drv_route.odb \
 	    ECO_TOUCHED="$(foreach session,$(DRV_SESSIONS),5_4_drv_$(session)_touched.txt)" \
 	    $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_4_drv_route.log 2>&1 || exit 1; \
-	    else cp $(BUILD)/5_3_eco_route.odb $(BUILD)/5_4_drv_route.odb; fi
+	    else cp $(BUILD)/5_3_eco2_route.odb $(BUILD)/5_4_drv_route.odb; fi
 	$(call run,5_5_check_extract,ECO_INPUT=5_4_drv_route.odb ECO_SPEF=5_5_check $(OPENROAD) flow/eco_extract.tcl)
 	for session in $(DRV_SESSIONS); do \
 	    ECO_MODE=$${session%_*} ECO_CORNER=$${session#*_} ECO_INPUT=5_4_drv_route.odb ECO_SPEF=5_5_check \

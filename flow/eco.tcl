@@ -13,7 +13,11 @@ if {$mode eq "func"} {
     read_sdc constraints/shift.sdc
 }
 set stage [file rootname $::env(ECO_OUTPUT)]
-read_spef -corner $corner $build_dir/5_3_eco_input_$corner.spef
+set spef_prefix 5_3_eco_input
+if {[info exists ::env(ECO_SPEF)]} {
+    set spef_prefix $::env(ECO_SPEF)
+}
+read_spef -corner $corner $build_dir/${spef_prefix}_$corner.spef
 
 # instance, master, place and connections, to find what the repair touched
 proc instance_state {block} {
@@ -67,6 +71,61 @@ if {$corner eq "slow"} {
 # setup at the slow corner in func, hold at each corner in each mode
 # setup keeps 0.5 ns, above the 5% of the period that the specification asks at sign-off
 if {$mode eq "func" && $corner eq "slow"} {
+    # weak drivers of long wires on paths under the margin
+    # The detailed router takes some of lane 1's base-step nets far from their estimate, and a
+    # single-drive gate then drives 90 to 130 fF to a repeater at the other end (1.35 ns in one
+    # xnor2_1, r22), which the resizer cannot rebuffer on a routed net. A buffer beside such a
+    # driver takes the wire over.
+    set strong [[ord::get_db] findMaster sg13g2_buf_8]
+    set helped {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\\ ""} [$inst getName]]/[[$driver getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {1e9 * max([sta::Vertex_slew $vertex rise max], [sta::Vertex_slew $vertex fall max])}]
+        set slack [get_property $pin slack_max]
+        if {$slew < 0.6 || ![string is double -strict $slack] || $slack > 0.5} {
+            continue
+        }
+        set name eco_${stage}_drive_[llength $helped]
+        set buffer [odb::dbInst_create $block $strong $name]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        [$buffer findITerm X] connect $output
+        [$buffer findITerm A] connect $net
+        lappend helped $name
+    }
+    if {[llength $helped] > 0} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_${stage}_drive_* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    puts $report "buffers beside weak drivers of long wires: [llength $helped]"
     repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffer_removal -verbose
 }
 # With a margin of 0.05 sign-off read exactly that, which left nothing for the drivers that the
