@@ -227,7 +227,7 @@ Board timing sheet
 ------------------
 
 Every budget counts from the rising edge of the interface's clock at the chip's clock pin.
-The chip column gives run r12 at the slow and fast corners (``make bus-report``), slow first.
+The chip column gives run r23 at the slow and fast corners (``make bus-report``), slow first.
 Its times include the board driver that the constraints model at each input (0.2 to 0.3 ns).
 
 .. list-table:: Receive bus, reference ``rx_clk`` rising at the chip
@@ -236,23 +236,23 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r12
+     - chip, r23
    * - ``rx_clk`` period
      - 10.0 ns or more
      -
    * - sensor output and board skew, data, ``rx_valid`` and ``rx_frame`` settled at the pins
        after the edge
      - 6.5 ns at most
-     - setup slack 3.11 ns, 3.20 ns
+     - setup slack 2.32 ns, 2.87 ns
    * - sensor output and board skew, earliest change at the pins after the edge
      - 1.5 ns at least
-     - hold slack 0.42 ns, 1.01 ns
+     - hold slack 0.43 ns, 1.01 ns
    * - chip share for pad, wire and clock skew
      - 3.5 ns
-     - 0.42 ns and 3.11 ns left at the slow corner
+     - 0.43 ns and 2.32 ns left at the slow corner
    * - ``rx_clk`` insertion to the capture registers, after the pad
      - under about 1.3 ns
-     - 1.15 to 1.18 ns, 0.49 to 0.51 ns (1.56 to 1.59 ns, 0.66 to 0.68 ns from the pin)
+     - 1.12 to 1.17 ns, 0.48 to 0.50 ns (1.53 to 1.58 ns, 0.65 to 0.67 ns from the pin)
 
 .. list-table:: Event bus, reference ``ev_clk`` rising at the chip
    :header-rows: 1
@@ -260,20 +260,20 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r12
+     - chip, r23
    * - ``ev_clk`` period
      - 16.667 ns
      -
    * - chip, ``ev_data`` and ``ev_valid`` settled at the pins after the edge
      - 9.167 ns at most
-     - latest data-to-clock skew 2.42 ns, 0.92 ns, which leaves 6.75 ns of the chip's
+     - latest data-to-clock skew 2.50 ns, 0.94 ns, which leaves 6.67 ns of the chip's
        budget to the board at the slow corner
    * - board, data trace plus receiver setup less clock trace
      - 7.5 ns at most
      -
    * - board, data trace less receiver hold less clock trace
      - 1.0 ns at least
-     - earliest data-to-clock skew 0.02 ns, -0.21 ns
+     - earliest data-to-clock skew 0.04 ns, -0.21 ns
    * - load on each output
      - 8 pF at most
      - 8 pF in the constraints
@@ -293,7 +293,7 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
 
    * - parameter
      - budget
-     - chip, r12
+     - chip, r23
    * - ``spi_sclk`` period
      - 50 ns or more
      -
@@ -302,10 +302,10 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
      -
    * - host, ``spi_miso`` wire and setup before the sampling edge
      - 20 ns at most
-     - ``spi_miso`` latest clock-to-output 7.81 ns, 3.21 ns
+     - ``spi_miso`` latest clock-to-output 7.96 ns, 3.26 ns
    * - host, ``spi_miso`` hold after the sampling edge
      - under the chip's earliest clock-to-output
-     - ``spi_miso`` earliest clock-to-output 6.66 ns, 2.52 ns
+     - ``spi_miso`` earliest clock-to-output 6.79 ns, 2.57 ns
    * - ``rst_n`` low
      - 100 ns at least
      -

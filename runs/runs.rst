@@ -169,3 +169,27 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; not run
      - 34 clock repeaters
+   * - :doc:`r20-routed-balancing-trial`
+     - one round of clock balancing on r19's routed database, rerouted and extracted
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router; not run
+     - 64 delay cells, spread 0.490 to 0.274 ns
+   * - :doc:`r21-balanced-whole-run`
+     - GDS from a clean checkout, sign-off stopped in its decks: 45 open nets, clock spread 0.356 ns
+     - +0.432 after the ECO, unextracted
+     - 0.00
+     - not read
+     - 0
+     - 0 router; 45 opens in routing and LVS
+     - 307 hold cells, 3,336 tie cells
+   * - :doc:`r22-balanced-clock-plan`
+     - GDS from a clean checkout, whole sign-off and every own check: SIGNOFF PASS, setup and hold under the targets
+     - +0.097
+     - 0.00
+     - +0.0445 (func and shift, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 46,861 cells, 45.079 mW
