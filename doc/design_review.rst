@@ -247,30 +247,32 @@ runs r05 to r08, which the row names.
      - The clock plan in the specification gives fanout, slew, buffer sizes and a skew budget
        of 0.35 ns. ``flow/cts.tcl`` builds the tree of ``clk`` by construction from the
        placement (balanced levels, buffers by load, no branch across a macro, gates beside
-       their trees), routes clock nets on Metal4 and Metal5 with their figures in the
-       estimate, and matches groups of up to 256 registers and each sram to the plan's own
-       aims. ``make clock-check`` fails over the budget, and on a copy with delay cells ahead
-       of one register.
-     - Run r17: clock cells 8.8 mW (26.3 mW), the registers of ``clk`` within 0.330, 0.198
-       and 0.141 ns and the gated ones -0.052, -0.028 and -0.015 ns from the plain ones at the
-       slow, typical and fast corners. Open: the srams lead by 0.331 to 0.533 ns, under the
-       plan's 0.5 ns, since the estimate misjudges the long trunk to the hub (r17, r18).
+       their trees, repeaters on the trunks) and matches groups of up to 256 registers and
+       each sram to the plan's own aims by estimate. ``flow/clock_balance.tcl`` then balances
+       the routed tree on its extracted parasitics, with delay cells ahead of early branches
+       and srams, in up to three rounds. ``make clock-check`` fails over the budget, and on a
+       copy with delay cells ahead of one register.
+     - Run r23: clock cells 8.822 mW (26.3 mW), the registers of ``clk`` within
+       0.278, 0.169 and 0.139 ns and the gated ones -0.022, +0.004 and
+       +0.021 ns from the plain ones at the slow, typical and fast corners, the srams
+       0.692 to 0.797 ns ahead at the slow corner.
    * - 26
      - Hold at sign-off (+0.0725 ns, r12) is under the ECO's own repair margin of 0.08 ns.
      - minor
-     - The ECO repairs hold with a margin of 0.10 ns, which keeps 0.02 ns for the wires of
-       its own cells.
-     - Run r17: hold +0.0899 ns at the fast corner in func (``spi_mosi`` to
-       ``u_spi.shift_q[0]``), +0.0936 ns in shift.
+     - The ECO repairs hold with a margin of 0.10 ns, and runs its repairs a second time on
+       the extraction of the first round's routed cells, since their routing took up to 0.06 ns
+       from the srams' data inputs (r22).
+     - Run r23: hold +0.1003 ns at the fast corner in func (``u_lane1.index_q[57]`` to
+       ``u_lane1.event_data_q[40]``), +0.1011 ns in shift.
    * - 27
      - Every constant pin has a tie cell of its own: 7,334 tie cells (r13).
      - minor
      - Placement lets one tie cell serve up to 8 pins within 60 um; the sram bit-mask and test
        pins keep their own. ``make tie-check`` holds both bounds on the final database and
        fails on three copies it breaks.
-     - Run r17: 3,210 tie cells (7,334), at most 8 pins each; ``make tie-check`` failed on one
-       pin 61.3 um from its tie, which the tree stage's legalization moves (open), and on one
-       tie left serving no pin (mended in 2193d7f, not run in a whole run).
+     - Run r23: 3,336 tie cells (7,334), at most 8 pins each, the farthest pin 49.4 um
+       from its tie; ``make tie-check`` passed. Run r17 had failed it on one pin 61.3 um away
+       and on one tie left serving no pin, both mended in 2193d7f.
    * - 28
      - Cells on paths with slack to spare are not sized down (setup +1.145 ns, r12).
      - minor
@@ -287,8 +289,8 @@ runs r05 to r08, which the row names.
        each enabled by the register's own load condition and opened under reset (commit
        09f861f). The read-data registers (no enable) and the receive FIFO (``rx_clk``) stay.
      - workload and every bench test unchanged (locked testbench), coverage 100% of lines and
-       99.2% of branches, mutants as before; run r17: sequential power 14.77 mW (19.48 mW in
-       r13).
+       99.2% of branches, mutants as before; run r23: sequential power 14.769 mW (19.48 mW
+       in r13).
 
 
 Mutants that no run at the ports can see

@@ -22,7 +22,8 @@ Supplies
    * - ``VDD``
      - 1.2 V
      - 4
-     - about 75 mA at the sustained rate (estimated)
+     - about 31 mA at the sustained rate (estimated: sign-off's power of run r23 less the
+       pads, at 1.2 V)
    * - ``VSS``
      - 0 V
      - 4
@@ -338,8 +339,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into ``build/flow/views``. The views of
-release 1.1 come from run r12, which built them from a clean checkout and judged them with
-``make signoff``: SIGNOFF PASS, and every own check passed.
+release 1.2 come from run r23, which built them from a clean checkout and judged them with
+``make signoff``: SIGNOFF PASS, and every own check passed. Those of release 1.1 came from run
+r12 in the same way.
 
 .. list-table::
    :header-rows: 1

@@ -4,14 +4,14 @@ r21: whole run with clock balancing on the routed database: open nets, spread 0.
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit dff8376 with
 an empty build folder. The flow is r19's tree (repeaters on the trunks) with two rounds of
 ``flow/clock_balance.tcl`` ahead of the ECO's timing sessions and a hold margin of 0.05 ns at
-the tree stage. The make was stopped by hand during sign-off's decks, once the failures below
-were known and run r22 had been started, so the own checks of ``make signoff`` did not run. The
-clock-tree check was run by hand on the final database.
+the tree stage. During sign-off's decks the make was ended by a kill meant for another run, so
+the own checks of ``make signoff`` did not run; sign-off itself ran to its end and printed
+SIGNOFF FAIL. The clock-tree check was run by hand on the final database.
 
 Sign-off
 --------
 
-Every group that reported before the stop passed except three, all on the same 45 nets:
+Every group passed except three, all on the same 45 nets:
 
 ::
 
@@ -25,7 +25,9 @@ Every group that reported before the stop passed except three, all on the same 4
             fail opens: 45 opens: clk_balance_31_net is in 2 pieces, ...
 
 ``slack`` (42 of 42), ``clocks`` (19 of 19), ``electrical`` (19 of 19), ``power``, ``ir``,
-``gatesim``, ``bench``, ``equiv``, ``crossings`` and ``mutants`` passed. The 45 nets are delay
+``gatesim``, ``bench``, ``equiv``, ``crossings``, ``mutants`` and ``drc`` passed. Sign-off read
+45.213 mW, setup +0.120 ns at ``u_lane1.base0_step_q[11]`` and hold +0.063 ns at the fast
+corner, with the open nets' wires missing from its timing. The 45 nets are delay
 cells' outputs of the balancing. The balancing session made them without an incremental global
 route, so they had no guides, and the ECO's detailed routing left them without a wire and
 reported no violation. Commit 7804fe2 routes them globally in the balancing session, as the

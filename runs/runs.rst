@@ -193,3 +193,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 46,861 cells, 45.079 mW
+   * - :doc:`r23-release-1-2`
+     - GDS from a clean checkout, whole sign-off and every own check, then ``--release``: SIGNOFF PASS, release 1.2
+     - +0.655
+     - 0.00
+     - +0.1003
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 46,876 cells, 45.096 mW

@@ -8,104 +8,94 @@ noise in twelve 512x64 SRAMs, detects and accumulates fluorescence pulses in two
 programmable centroids, and sends it as a five-beat record on a 16-bit event bus. It is a flat
 IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
-![Routed chip](runs/img/r12-routed.png)
+![Routed chip](runs/img/r23-routed.png)
 
-Release 1.1 (commit 9ba32fa) is **signed off**: run r12, a whole `make signoff` from a clean
-checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own check of `make signoff`
-passed in the same run ([r12 record](runs/r12-signoff-pass.rst)). `signoff run --release` on the
-same database also printed `SIGNOFF PASS quelea: 30 passed` (record included).
-
-The main branch carries the power recovery for release 1.2, which has **not** been signed off
-yet: a clock tree built by the flow's own script to a skew budget, shared tie cells, clock
-gates on the event queues and the register file, and scan chains ordered by clock gate. Its
-latest whole run is r17 (commit d412703, [record](runs/r17-power-whole-run.rst)): `SIGNOFF
-PASS quelea: 29 passed`, but three own checks of `make signoff` failed, the clock-tree check on
-the srams' lead at the slow corner (0.331 to 0.533 ns against the plan's 0.5 to 0.9 ns), the tie
-check and the power split, so it is not signed off. Commit 2193d7f mends the power split and one
-of the two tie faults; no whole run has used it yet. The section Power recovery gives the state
-of each target; the table below gives release 1.1's figures from r12.
+Release 1.2 (commit 2201ec2) is **signed off**: run r23, a whole `make signoff` from a clean
+checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own check of
+`make signoff` passed in the same run ([r23 record](runs/r23-release-1-2.rst)).
+`signoff run --release` on the same database printed `SIGNOFF PASS quelea: 30 passed`.
+Release 1.2 recovers power against release 1.1 (commit 9ba32fa, run r12): a clock tree built to
+a skew budget and balanced again on the routed database, shared tie cells, clock gates on the
+event queues and the register file, and scan chains ordered by clock gate (Power recovery).
 
 ## Targets and results
 
-Every figure comes from run r12 unless another run is named.
+Every figure comes from run r23 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | setup +1.145 ns, hold +0.0725 ns, worst of func and shift at every corner, routed and extracted | [r12](runs/r12-signoff-pass.rst) |
-| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.11 ns, hold +0.42 ns at the pins, slow corner | [r12](runs/r12-signoff-pass.rst) |
-| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.42 ns at the pins | [r12](runs/r12-signoff-pass.rst) |
-| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.66 to 7.81 ns at the slow corner | [r12](runs/r12-signoff-pass.rst) |
-| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed (setup +19.34 ns); 8 chains shift on the final netlist | [r12](runs/r12-signoff-pass.rst) |
-| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r12](runs/r12-signoff-pass.rst) |
-| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r12](runs/r12-signoff-pass.rst) |
-| size | about 31,000 standard cells | 32,784 logic cells; 53,709 placed with scan, tree, repair and antenna cells | [r12](runs/r12-signoff-pass.rst) |
-| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 55.9% routed; die 2,956 um (8.738 mm2) | [r12](runs/r12-signoff-pass.rst) |
-| clock plan | gated registers within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | +0.007 / +0.024 / +0.020 ns (slow, typical, fast); srams 0.512 to 0.828 ns ahead at the slow corner | [r12](runs/r12-signoff-pass.rst) |
-| coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | [r12](runs/r12-signoff-pass.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | [r12](runs/r12-signoff-pass.rst) |
-| static IR drop | 3% per rail | 0.37% (4.39 mV) at 67.5 mW | [r12](runs/r12-signoff-pass.rst) |
-| DRC, LVS | no violation | DRC 0 markers (the kit's decks, 863 rules and density); LVS clean; 0 router violations | [r12](runs/r12-signoff-pass.rst) |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.655 ns at `u_lane1.base1_step_q[8]`; hold +0.1003 ns, worst of func and shift at every corner, routed and extracted | [r23](runs/r23-release-1-2.rst) |
+| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +2.32 ns, hold +0.43 ns at the pins, slow corner | [r23](runs/r23-release-1-2.rst) |
+| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.50 ns at the pins | [r23](runs/r23-release-1-2.rst) |
+| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.79 to 7.96 ns at the slow corner | [r23](runs/r23-release-1-2.rst) |
+| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.46 ns; 8 chains shift on the final netlist | [r23](runs/r23-release-1-2.rst) |
+| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r23](runs/r23-release-1-2.rst) |
+| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r23](runs/r23-release-1-2.rst) |
+| size | about 31,000 standard cells | 31,324 logic cells; 46,876 placed with scan, tree, repair and antenna cells | [r23](runs/r23-release-1-2.rst) |
+| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 53.6% routed; die 2,956 um (8.738 mm2) | [r23](runs/r23-release-1-2.rst) |
+| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.278 / 0.169 / 0.139 ns spread, gated -0.022 / +0.004 / +0.021 ns (slow, typical, fast); srams 0.692 to 0.797 ns ahead at the slow corner | [r23](runs/r23-release-1-2.rst) |
+| power | at least 20% under release 1.1's 67.51 mW | 45.096 mW (-33.2%), clock network 8.822 mW | [r23](runs/r23-release-1-2.rst) |
+| coverage | 90% of lines and branches | 100.0% lines, 99.2% branches | [r23](runs/r23-release-1-2.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r23](runs/r23-release-1-2.rst) |
+| static IR drop | 3% per rail | 0.25% (3.05 mV) at 45.096 mW | [r23](runs/r23-release-1-2.rst) |
+| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r23](runs/r23-release-1-2.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
-[signoff/pending](signoff/pending). The shift row gives the worst register endpoint; the mode's
-worst as sign-off reports it is +18.78 ns at `ev_data[0]` from `u_lane1.sample_q[19]_reg`, and
-func's is +1.145 ns at `u_lane1.off_threshold_q[13]_reg` from `u_lane1.word_q[25]_reg` (r12, read
-again on the r13 rebuild).
+[signoff/pending](signoff/pending). Each mode's worst slack is given as sign-off reports it:
+func +0.655 ns (above), shift +18.46 ns at `ev_data[4]` (r23).
 
 ## Power recovery
 
 Release 1.1 is the baseline ([r13](runs/r13-baseline.rst), a rebuild of 9ba32fa that matches r12
 to the last digit). Power is sign-off's `power_mw` at the typical corner with the activity of the
-workload bench on the final netlist in func; `make power-groups` splits it by group.
+workload bench on the final netlist in func; `make power-groups` splits it by group and counts
+the placed cells by kind.
 
-| figure | r13 (release 1.1) | r17 | target |
+| figure | r13 (release 1.1) | r23 (release 1.2) | target |
 |---|---|---|---|
-| `power_mw` | 67.508 mW | 45.138 mW (-33.1%) | at least 20% lower: met |
-| `clock_power_mw` (tree cells, gates, muxes) | 26.277 mW | 8.825 mW (-66.4%) | at least 50% lower: met |
-| `sequential_power_mw` | 19.482 mW | 14.771 mW | |
-| `combinational_power_mw` | 5.361 mW | 5.153 mW | |
-| `macro_power_mw`, `pad_power_mw`, leakage | 8.255, 8.133, 0.017 mW | 8.254, 8.135, 0.015 mW | |
-| hold cells | 769 | 484 (-37%) | at least halved: not met |
-| tie cells | 7,334 | 3,210 (-56%) | at least halved: met |
-| clock tree buffers, delay cells and dummy loads | 2,247 | 1,601 | |
-| worst setup, func, slow | +1.145 ns | +0.662 ns | at least +0.42 ns: met |
-| worst hold | +0.0725 ns | +0.0899 ns (func, fast) | at least +0.08 ns: met |
-| logic cells, placed cells | 32,784, 53,709 | 31,324, 47,042 | |
+| `power_mw` | 67.508 mW | 45.096 mW (-33.2%) | at least 20% lower: met |
+| `clock_power_mw` (tree cells, gates, muxes) | 26.277 mW | 8.822 mW (-66.4%) | at least 50% lower: met |
+| `sequential_power_mw` | 19.482 mW | 14.769 mW | |
+| `combinational_power_mw` | 5.361 mW | 5.115 mW | |
+| `macro_power_mw`, `pad_power_mw`, leakage | 8.255, 8.133, 0.017 mW | 8.254, 8.136, 0.015 mW | |
+| hold cells | 769 | 295 (-62%) | at least halved: met |
+| tie cells | 7,334 | 3,336 (-55%) | at least halved: met |
+| clock tree buffers, delay cells and dummy loads | 2,247 | 1,468 | |
+| worst setup, func, slow | +1.145 ns | +0.655 ns | at least +0.42 ns: met |
+| worst hold | +0.0725 ns | +0.1003 ns | at least +0.08 ns: met |
+| logic cells, placed cells | 32,784, 53,709 | 31,324, 46,876 | |
 
-The clock plan of the specification gives fanout, slew, buffer sizes and a skew budget; the own
-clock-tree check holds the registers of `clk` to 0.35 ns at the slow corner, the srams to 0.5 to
-0.9 ns ahead of them and the gated registers to 0.10 ns of the plain ones.
-
-| clock plan, routed and extracted | r13 (release 1.1) | r17 |
+| clock plan, routed and extracted (`make clock-check`) | r13 (release 1.1) | r23 (release 1.2) |
 |---|---|---|
-| spread of all registers of `clk`, slow / typical / fast (at most 0.35 ns at slow) | 0.824 / 0.547 / 0.412 ns | 0.330 / 0.198 / 0.141 ns |
-| gated against plain registers, slow / typical / fast (within 0.10 ns) | +0.007 / +0.024 / +0.020 ns | -0.052 / -0.028 / -0.015 ns |
-| srams ahead of all registers, slow (0.5 to 0.9 ns) | 0.512 to 0.828 ns | 0.331 to 0.533 ns, fails |
-| worst clock pin slew, typical (at most 0.150 ns) | 0.066 ns | 0.113 ns |
+| spread of all registers of `clk`, slow / typical / fast (at most 0.35 ns at slow) | 0.824 / 0.547 / 0.412 ns | 0.278 / 0.169 / 0.139 ns |
+| gated against plain registers, slow / typical / fast (within 0.10 ns) | +0.007 / +0.024 / +0.020 ns | -0.022 / +0.004 / +0.021 ns |
+| srams ahead of all registers, slow (0.5 to 0.9 ns, 0.05 ns kept to either end) | 0.512 to 0.828 ns | 0.692 to 0.797 ns |
+| worst clock pin slew, typical (at most 0.150 ns) | 0.066 ns | 0.112 ns |
 
-The srams' lead is short because the placement estimate that the matching uses put the 1.1 mm
-trunk from the root to the hub at 0.751 ns, against 0.394 ns extracted (r17). A trial with
-repeaters on every long clock wire brought the lead inside the plan, but spread the registers
-over 0.464 ns ([r18](runs/r18-trunk-repeaters-trial.rst)), and with repeaters on the trunks only
-the lead held (0.668 to 0.801 ns) but the registers spread over 0.490 ns
-([r19](runs/r19-trunk-repeaters-only.rst)). Runs r14 to r16 tried other layer settings for the
-clock wires ([runs](runs/runs.rst)). Main's flow is r17's tree.
+The tree of `clk` is built by the flow's own script to the clock plan of the specification:
+balanced levels, buffers by load, no branch across a macro, repeaters on the trunks, and the
+clock gates beside their own trees. The placement estimate cannot hold a spread of 0.35 ns,
+because the groups' trees extract up to 0.3 ns off it (r19, r20), so the ECO stage balances the
+routed tree again on its extracted parasitics, with delay cells ahead of early branches and
+the srams, before its timing repairs (runs r20 to r22). The ECO then repairs setup and hold
+twice, the second time on the extraction of the first round's routed cells (r22, r23).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit 9ba32fa. Its views (GDS, LEF, Liberty at the slow,
-typical and fast corners, netlists, SPEF and the SDC of both modes) are built by `make views`
-and listed in the integration guide's Hand-off views. The run behind it is r12, the whole
-`make signoff` from a clean checkout described above: SIGNOFF PASS and every own check passed.
-`signoff run --release` on the same database, in a folder of its own: SIGNOFF PASS, 30 passed,
-with the run's figures within 2% of `runs/signoff.csv`. Against release 1.0 (run r10, SIGNOFF
-FAIL on DRC), the flow changed the active, poly and Metal2 fill, the pad straps' clearance and
-the clock tree's matching (r11 and r12 records); the RTL is unchanged.
+Release 1.2 is commit 2201ec2. Its views (GDS, LEF, Liberty at the slow, typical and fast
+corners, netlists, SPEF and the SDC of both modes) are built by `make views` and listed in the
+integration guide's Hand-off views. The run behind it is r23, a whole `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder: SIGNOFF
+PASS and every own check passed. `signoff run --release` on the same database, in a folder of
+its own: SIGNOFF PASS, 30 passed, with the run's figures within 2% of
+`runs/signoff.csv`, which holds r23's record. Later commits on main add records and documents
+only. The RTL is that of 09f861f (Layout of the repository), and the outline, pads, macros and
+floorplan are release 1.1's.
 
-Release 1.1 is rebuilt from its own commit, whose flow and RTL differ from main's:
+Release 1.1 is commit 9ba32fa (run r12, SIGNOFF PASS and every own check; `--release` SIGNOFF
+PASS, 30 passed). It is rebuilt from its own commit, whose flow and RTL differ from main's:
 `git checkout 9ba32fa`, then `make signoff THREADS=8` with an empty build folder. Run r13 did
-this to the final database and matched r12 to the last digit. `runs/signoff.csv` on main is
-still r12's record, since no later run has been signed off.
+this to the final database and matched r12 to the last digit.
 
 ## Known limits
 
@@ -113,23 +103,18 @@ still r12's record, since no later run has been signed off.
   see them.
 - Timing and extraction leave out the metal fill, which is added to the GDS after extraction.
 - Simultaneous switching on the east edge's single I/O supply pair has not been analysed.
-- Lane 1's write buses start just below the band, in the column gap between its S1 banks, and
-  two nets of each cross the band's midline (bus plan).
-- The equivalence check rests 13 of 19,970 compare points on random simulation, not a proof.
-- Release 1.1's clock tree is matched on placement estimates with aims measured against
-  extraction in r10 and r11, its srams lead by 0.512 to 0.828 ns, and its hold at sign-off is
-  +0.0725 ns, 7.5 ps under the ECO's margin of 0.08 ns (r12).
-- Main's tree is matched by placement estimates to the plan's own aims, but those estimates
-  do not track extraction: in r14 to r17 the routed registers arrived 0.2 to 0.4 ns earlier
-  or later against the srams than estimated, depending on how the long trunks and the leaves
-  were routed, so the srams' lead has not stayed inside 0.5 to 0.9 ns in every run.
+- Lane 1's write buses start below the band, in the column gap between its S1 banks, and eight
+  nets of each cross the band's midline (bus plan).
+- The equivalence check rests 13 of about 19,900 compare points on random simulation, not a
+  proof.
 - Lane 1's base-step paths (`u_lane1.base0_step_q`, `base1_step_q`) lose 0.8 to 2.0 ns of setup
-  between global and detailed routing on main's placement, where single-drive cells drive 100
-  to 140 fF of wire in the south channel; the ECO repairs them, short of its 0.5 ns margin.
-- `make tie-check` fails on main's flow: one pin lies 61.3 um from its tie cell against the
-  60 um reach, after the tree stage's legalization (r17, and a tree stage on r17's placement).
+  between global and detailed routing, where single-drive gates drive 90 to 140 fF of wire in
+  the south channel. The ECO puts buffers beside those drivers and repairs the paths twice, but
+  the cause lies in the placement and is not fixed.
+- The clock latency of `clk` is about 3.2 ns at the slow corner, since the tree stage's
+  matching and the routed balancing add delay cells rather than remove them.
 - `repair_timing -recover_power` is not used: after the tree it broke the flow's slew margin on
-  285 nets, and `repair_design` then added 433 buffers.
+  285 nets, and `repair_design` then added 433 buffers (design review, case 28).
 
 ## Tools
 
@@ -150,12 +135,12 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make cells` | the lane, a bank and a queue synthesized alone, totals for 1 to 3 lanes |
 | `make floorplan pdn place` | pads, macros, power grid and placement, `build/flow/3_place.odb` |
 | `make cts route` | clock trees with hold repair in func and shift, global and detailed routing |
-| `make eco final gds views` | the ECO stage on the routed database with its design-rule check, fill, GDS and hand-off views in `build/flow/views` |
+| `make eco final gds views` | the ECO stage on the routed database (three rounds of clock balancing, then timing repairs and the design-rule check), fill, GDS and hand-off views in `build/flow/views` |
 | `make signoff` | the whole `signoff run` on the final database, then every own check: scan shift, four-state reset, clock trees, floorplan, current density, pad list, TM2.bR, the netlist bench, tie cells and the power split. Each runs whatever the others give, and the target fails at the end if any failed; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make power-groups` | sign-off's power of the final database split by group (srams, clock network, registers, logic, repair buffers, pads) and cells by kind, from the files of the last `make signoff` |
 | `make tie-check` | every tie net within 8 loads and 60 um on the final database (`TIE_DB` names another) |
 | `make hold-activity` | the registers that hold their value under the sign-off workload, with their clock gates and load enables |
-| `make bus-report` | bus plan and board timing figures of the final database at the slow and fast corners |
+| `make bus-report` | bus plan and board timing figures of the final database at the slow and fast corners; `tests/bus_table.py --report build/flow/reports/bus_report_slow.txt --run rNN --write` then rewrites the measured columns of the specification's bus plan (`--self-test` shows it refuse a truncated report) |
 | `make scan-sim xcheck` | scan shift through all chains and the four-state reset simulation on a gate netlist |
 | `make pad-list tm2-check` | the pad and bonding list against the integration guide, and TM2.bR on the final GDS |
 | `make netlist-bench` | the sustained workload on RTL and on the routed netlist, with the write-back latency of every SRAM |
