@@ -123,7 +123,8 @@ $(BUILD)/stamps/%.md5: FORCE
 $(BUILD)/stamps/synth.md5: $(DESIGN) $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/cell_count.py
 $(BUILD)/stamps/floorplan.md5: $(BUILD)/synth.v $(SDC) flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl
 $(BUILD)/stamps/pdn.md5: $(BUILD)/2_1_floorplan.odb flow/config.tcl flow/pdn.tcl flow/pad_straps.tcl flow/tm2_spacing.tcl
-$(BUILD)/stamps/place.md5: $(BUILD)/2_2_pdn.odb $(SDC) flow/config.tcl flow/place.tcl flow/layout_image.py flow/scan_stitch.tcl
+$(BUILD)/stamps/place.md5: $(BUILD)/2_2_pdn.odb $(SDC) flow/config.tcl flow/place.tcl flow/layout_image.py flow/scan_stitch.tcl \
+    flow/spares.tcl flow/spare_plan.py
 $(BUILD)/stamps/cells.md5: $(BUILD)/stamps/synth.md5
 
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.md5
@@ -166,7 +167,7 @@ $(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb $(SDC) flow/config.tcl flow/open
     flow/routed_image.py
 $(BUILD)/stamps/gds.md5: $(BUILD)/6_final.def flow/config.tcl flow/gds.py
 $(BUILD)/stamps/views.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl \
-    flow/views.tcl
+    flow/views.tcl flow/spare_list.py flow/spare_image.py
 
 # the tree, then timing repair one mode and corner a session
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.md5
@@ -316,6 +317,9 @@ $(BUILD)/views/quelea_chip.lef: $(BUILD)/stamps/views.md5
 	$(call run,7_views_typ,VIEW_CORNER=typ $(OPENROAD) flow/views.tcl)
 	$(call run,7_views_shift,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call run,7_views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	openroad -python -no_splash -no_init -exit flow/spare_list.py $(BUILD)/6_final.odb $(BUILD)/views/quelea_chip_spares.txt
+	klayout -zz -r flow/spare_image.py -rd layout=$(BUILD)/6_final.def -rd lefs=$(LAYOUT_LEFS) \
+	    -rd spares=$(BUILD)/views/quelea_chip_spares.txt -rd image=$(BUILD)/reports/6_final_spares.png -rd size=1600
 	cp $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.gds
 
 # bus plan and board sheet figures, one session a corner; the placed database, which has no wires,
@@ -374,7 +378,7 @@ clean-flow:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xcheck clock-check floorplan-final current-density pad-list tm2-check netlist-bench \
-    tie-check power-groups
+    tie-check spare-check power-groups
 .PHONY: signoff floorplan-final current-density
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.lef
 	@mkdir -p $(BUILD)/logs
@@ -395,6 +399,15 @@ TIE_DB ?= $(BUILD)/6_final.odb
 .PHONY: tie-check
 tie-check: $(TIE_DB)
 	openroad -python -no_splash -no_init -exit tests/check_ties.py $(TIE_DB) --self-test
+
+# spare groups on the final database, or on SPARE_DB: mix, placement, reach, ties, loads and dont_touch.
+# The check must also fail on two copies that it breaks itself: a group removed and a spare output
+# wired to a logic input
+SPARE_DB ?= $(BUILD)/6_final.odb
+.PHONY: spare-check
+spare-check: $(SPARE_DB)
+	openroad -python -no_splash -no_init -exit tests/check_spares.py $(SPARE_DB) --self-test \
+	    --report $(BUILD)/reports/spare_check.txt
 
 current-density: $(BUILD)/6_final.odb
 	test -f $(BUILD)/signoff/ir/VDD.current.csv && test -f $(BUILD)/signoff/ir/VSS.current.csv

@@ -999,6 +999,86 @@ strip below its pads. Signals are routed on Metal1 to Metal5, and the macros
 block Metal1 to Metal4. A bus that crosses a macro uses Metal5.
 
 
+Spare cells
+-----------
+
+Spare cells let a logic fix found after the masks are made go in as a change of the metal
+layers and vias only. They stand in complete groups, each of which can build on its own the
+fixes that this RTL makes likely: a wrong decode or compare, a missing qualifier, a mux select,
+a register or two, and a gated clock.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode and compare terms, and an AND with an inverter
+   * - ``sg13g2_nor2_1``
+     - 2
+     - qualifiers, and an OR with an inverter
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity, and with the gates above an AND, an OR or an XOR
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - one bit of an equality compare
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a register's hold path
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR in one stage, the second commonest gate of the netlist
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND in one stage, the commonest gate of the netlist
+   * - ``sg13g2_buf_2``
+     - 1
+     - drives a local net that a fix has loaded
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - an added register: the scan flip-flop with asynchronous reset of the chains, so that it
+       can join a chain in metal
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a gated clock, the RTL's own clock gate with its test enable
+
+A group holds 13 cells with 194.1 um\ :sup:`2` of area and 30 inputs. Every cell has a drive
+of 1 or 2, enough for a local net within the group's reach.
+
+The groups are placed where the logic lies. After global placement the logic cells' centres
+are covered greedily with 140 um Manhattan radii, and a group is drawn around each centre in
+two rows. Legalization moves a group's centre by up to about 15 um where rows are full or
+narrow, so a logic cell that then lies more than 144 um from every group's centre gets a group
+of its own. Logic cells here are the standard cells other than buffers, delay cells, tie cells,
+diodes, fill and the spares, as in sign-off's count. The reach is 150 um: every logic cell of
+the core must lie within 150 um of a complete group's centre (the mean of its cells' centres),
+and each cell of a group within 40 um of that centre. The band, the gap, the four channels and
+the strips along the core's edges all get groups, because the receive capture and event output
+registers stand beside their pads along the west, south and east edges. That puts the spare
+area above the usual 1 to 3% of the logic cells' area. The run records give the count.
+
+Every spare input is tied through the shared tie cells within their bound of 8 pins and 60 um.
+The flip-flop's ``RESET_B`` is tied high (inactive) and every other input low, the flip-flop's
+``CLK``, ``D``, ``SCD`` and ``SCE`` and the clock gate's ``CLK``, ``GATE`` and ``SCE`` included.
+Outputs are left open, and no spare is on a clock tree or in a scan chain. The gates carry
+``dont_touch``, so that no repair removes or resizes them. The flip-flops do not, because the
+clock tree builder stops on a register that it may not touch, and the spare check shows on the
+final database that every group is still complete.
+
+Spare cells are named ``spare_gNNN_CELL_K`` (group ``NNN``, the cell's name without
+``sg13g2_``, and its index in the group). The tie cells made for them are named
+``tie_spare_gNNN_K``, and the tie sharing may merge their pins with other tied pins.
+
+A metal-only change takes the nearest complete group, moves the inputs it needs from the tie
+net to the logic, and wires the output. The tie cell stays, so the base layers do not change.
+A register takes its clock from the nearest leaf net of its domain and joins a chain between
+two neighbours by its ``SCD`` and ``Q``, with its ``SCE`` on the chain's enable.
+
+
 Timing budgets
 --------------
 
@@ -1113,6 +1193,20 @@ leaves on the rising ``ev_clk`` edge and is captured on the next one, 16.667 ns 
 ``spi_miso`` leaves on the rising ``spi_sclk`` edge after the one on which the host sampled
 the previous bit. A launch on the falling edge would leave 3.5 ns against about 5.5 ns of input
 pad, clock, flip-flop and 8 pF output pad at the slow corner.
+
+
+Data transition limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Every pin of both modes is held to a transition of at most 1.0 ns at every corner, an eighth
+of the 8.333 ns period. The Liberty's own limit is 2.5 ns, the last point of its delay tables,
+and its setup and hold tables step from 0.52 to 1.26 ns, so an edge between them is timed by
+interpolation. At the slow corner a two-input NAND with 23 fF of load takes about 0.2 ns
+longer behind a 1.5 ns edge than behind a 0.5 ns one, and a weak driver's edge on a long wire
+moves the most between the global routes' estimate and extraction. The limit is set in both modes' SDC and held from
+placement on, so that the placement and global-route repairs buffer long wires and the ECO
+finds nothing to add. The output pads' board-facing pins and their bond pads are left out: the
+board's 8 pF sets their edge, and the pads' delay tables cover it (see Timing budgets).
 
 
 Power

@@ -417,7 +417,7 @@ set tree_buffers {}
 # grows, not the clock branch.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
         lappend gates $inst
     }
 }

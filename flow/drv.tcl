@@ -1,6 +1,7 @@
-# The output pads drive the board's 8 pF, which passes their own Liberty limits. The sign-off
-# configuration holds them to their tables' range instead, so they are left out here too.
-set board_pins {u_pad_ev_*.u_pad/pad u_pad_spi_miso.u_pad/pad}
+# The output pads and their bond pads drive the board's 8 pF, which passes the pads' Liberty limits
+# and the design's transition limit. The sign-off configuration holds them to their tables' range
+# instead, so they are left out here too.
+set board_pins {u_pad_ev_*.u_pad/pad u_pad_spi_miso.u_pad/pad IO_BOND_u_pad_ev_*.u_pad/pad IO_BOND_u_pad_spi_miso.u_pad/pad}
 
 # pins by their full names, which hold brackets both in instance names and in bus bits
 proc find_pin {name} {

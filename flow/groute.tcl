@@ -91,6 +91,10 @@ close $report
 report_checks -path_delay max -group_path_count 10 -format end > $reports/5_1_setup_endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end > $reports/5_1_hold_endpoints.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 > $reports/5_1_worst_setup.txt
+
+# both lanes' base-step registers, whose slack here is set against sign-off's in the run records
+report_checks -path_delay max -to [get_pins {u_core.u_lane*.base*_step_q*_reg/D}] -format end -group_path_count 1000 \
+    -endpoint_path_count 1 -digits 3 > $reports/5_1_base_step.txt
 utl::redirectFileBegin $reports/5_1_area.txt
 report_design_area
 utl::redirectFileEnd

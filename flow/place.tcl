@@ -68,6 +68,9 @@ foreach {port value} $held {
     set_case_analysis $value $port
 }
 
+# spare cells, whose inputs the tie sharing below then ties like any other pin
+source flow/spares.tcl
+
 # shared tie cells
 # a tie cell serves at most 8 pins, the kit's default fanout limit, and every pin within 60 um of
 # it, so that its net stays local. The sram pins keep their own tie cells outside the 20 um halo,
@@ -215,6 +218,26 @@ detailed_placement
 check_placement
 global_connect
 
+# the spare gates keep their cells through every repair; the flip-flops stay free, since the tree
+# builder stops on a register that it may not touch
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set spare_groups [spare_centres]
+dict for {group centre} $spare_groups {
+    if {[lindex $centre 2] > $spare_group_span} {
+        lappend problems "spare group $group: a cell lies more than $spare_group_span um from its centre"
+    }
+}
+lassign [spare_far_cells $spare_reach $build_dir/spare_far_cells_placed.txt] far farthest
+if {$far > 0} {
+    lappend problems "$far logic cells lie farther than $spare_reach um from every spare group"
+}
+puts [format "spare cells: %d groups placed, farthest logic cell %.1f um from a group's centre (reach %g um)" \
+    [dict size $spare_groups] $farthest $spare_reach]
+
 dict for {name master} $kit_cells {
     if {[[[$block findInst $name] getMaster] getName] ne $master} {
         lappend problems "$name was changed from $master by repair"
@@ -238,6 +261,25 @@ foreach clock [get_clocks *] {
 report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.txt
 check_setup -verbose > $reports/place_check_setup.txt
 
+# pins on a tie cell's net hold a constant. The timer lists some of them once the tie sharing has
+# moved them to another tie's net in this session (the spares' inputs in a trial of this stage),
+# although a fresh session reads them as constants
+proc tied_pin {block name} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname $name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # unconstrained endpoints, apart from forwarded clocks, whose port is a clock source and not a data endpoint
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -250,7 +292,7 @@ check_setup -unconstrained_endpoints -verbose
 set unconstrained [utl::redirectStringEnd]
 foreach line [split $unconstrained "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
-        if {[lsearch -exact $clock_sources $endpoint] < 0} {
+        if {[lsearch -exact $clock_sources $endpoint] < 0 && ![tied_pin $block $endpoint]} {
             lappend problems "unconstrained endpoint $endpoint"
         }
     } elseif {[string trim $line] ne "" && ![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {

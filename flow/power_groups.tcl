@@ -214,6 +214,9 @@ proc kind_of {inst} {
     if {[llength $cell] != 1} {
         return ""
     }
+    if {[string match spare_g* $name]} {
+        return spare
+    }
     set outputs {}
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -271,6 +274,7 @@ set kinds {
     repair "design-rule and timing buffers"
     antenna "antenna diodes"
     tie "tie cells"
+    spare "spare cells"
     filler "fillers"
     decap "decap cells"
     sram "SRAM macros"
@@ -285,6 +289,7 @@ set groups {
     logic "combinational logic" {logic}
     repair "hold, design-rule and timing buffers" {hold repair}
     pads "pads" {pad pad_filler bond_pad}
+    spares "spare cells" {spare}
     other "tie cells, antenna diodes and fillers" {antenna tie filler decap}
 }
 foreach {kind title} $kinds {

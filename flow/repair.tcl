@@ -31,6 +31,11 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # A delay cell that lands on a long trunk drives it with a slew of several nanoseconds, so the
 # design rules are repaired again behind the hold buffers.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Under the 1.0 ns transition limit that repair also buffers the rst_n branch ahead of the core
+# reset synchronizer, whose removal check then misses by 0.2 ns at the slow corner, so hold is
+# repaired once more
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
 global_connect

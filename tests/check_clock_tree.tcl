@@ -147,9 +147,12 @@ foreach inst [$block getInsts] {
         lappend sram_pins [pad_name [$inst getName]]/A_CLK
     }
 }
+# spare flip-flops and clock gates have their clock pins tied off, which the spare check judges
 set pins $sram_pins
 foreach pin [all_registers -clock_pins] {
-    lappend pins [get_full_name $pin]
+    if {![string match spare_g* [get_full_name $pin]]} {
+        lappend pins [get_full_name $pin]
+    }
 }
 
 # sort the clock pins into domains and groups
