@@ -409,6 +409,20 @@ spare-check: $(SPARE_DB)
 	openroad -python -no_splash -no_init -exit tests/check_spares.py $(SPARE_DB) --self-test \
 	    --report $(BUILD)/reports/spare_check.txt
 
+# the final database and GDS of another whole run of the same commit, BASE_BUILD, against this
+# build's: sign-off's frozen check in a configuration and folder of its own, then the two GDS files
+# shape by shape
+BASE_BUILD ?=
+.PHONY: base-compare
+base-compare: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@test -n "$(BASE_BUILD)" || { echo "base-compare: name the other run's build folder as BASE_BUILD"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/base.toml -j $(THREADS) --only frozen -D base=$(BASE_BUILD)/6_final.odb \
+	    -D synth=$(BUILD)/synth.v -D final=$(BUILD)/6_final.odb -D gds=$(BUILD)/6_final.gds --out $(BUILD)/signoff-base
+	strmcmp $(BASE_BUILD)/6_final.gds $(BUILD)/6_final.gds > $(BUILD)/logs/base_compare_gds.log 2>&1 \
+	    || { head -20 $(BUILD)/logs/base_compare_gds.log; echo "base-compare: the GDS files differ"; exit 1; }
+	@echo "base-compare: the GDS files hold the same cells, instances and shapes"
+
 current-density: $(BUILD)/6_final.odb
 	test -f $(BUILD)/signoff/ir/VDD.current.csv && test -f $(BUILD)/signoff/ir/VSS.current.csv
 	openroad -python -no_splash -no_init -exit tests/current_density.py $(BUILD)/6_final.odb \

@@ -372,6 +372,10 @@ r12 in the same way.
    * - ``quelea_chip_func.sdc``, ``quelea_chip_shift.sdc``
      - the constraints of both modes as the timer reads them
      - capture in test mode, which is not a timed mode (Test access)
+   * - ``quelea_chip_spares.txt``
+     - the spare cells for a metal-only change: instance, cell, lower-left corner in um,
+       orientation and group, generated from the final database by ``flow/spare_list.py``
+     - the tie cells that hold the spares' inputs, which the netlist gives
 
 The SRAM timing comes from the kit's Liberty at each corner. The power and supply currents in
 this guide rest on the SRAM's typical-corner model and on the workload's activity, and are

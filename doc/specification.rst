@@ -998,6 +998,14 @@ the event output registers along the east edge. The SPI slave is placed in the n
 strip below its pads. Signals are routed on Metal1 to Metal5, and the macros
 block Metal1 to Metal4. A bus that crosses a macro uses Metal5.
 
+No net can cross a macro row north to south, because Metal2 and Metal4, the vertical layers,
+are blocked over the macros and Metal5 runs along the row. A net between the band and a channel
+goes round through the gap or the row's end, which global placement does not see. During
+global placement each channel is therefore held to 30% density, which leaves room for the bank
+read-data registers, the row OR and their repeaters (about 17% of the channel) and keeps the
+lanes' logic in the band. Without it, lane 1's base-step logic was split across row S1 from
+run r14 on, and its worst path crossed the row three times.
+
 
 Spare cells
 -----------

@@ -86,6 +86,7 @@ set macro_strap_pitch 30.0
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set timing_driven 1
+set channel_density 30
 
 # spare cells (specification, Spare cells): the mix of one group, master and count; the reach
 # that every logic cell must have to a group's centre, the planning radius of the cover, which

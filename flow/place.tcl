@@ -39,11 +39,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# channel density
+# No net crosses a macro row north to south (Metal2 and Metal4 are blocked over the macros, Metal5
+# runs along the row), so a net between the band and a channel detours through the gap. Global
+# placement does not see that and split lane 1's base-step logic across row S1, so each channel
+# is held to what the bank read-data registers, the row OR and their repeaters need.
+set dbu [$block getDbUnitsPerMicron]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend srams $inst
+    }
+}
+set channel_blockages {}
+foreach lower $srams {
+    set low [$lower getBBox]
+    foreach upper $srams {
+        set up [$upper getBBox]
+        set spacing [expr {double([$up yMin] - [$low yMax]) / $dbu}]
+        if {[$up xMin] != [$low xMin] || $spacing <= 0 || $spacing > $macro_channel + 1.0} {
+            continue
+        }
+        lappend channel_blockages [create_blockage -max_density $channel_density -region [list \
+            [expr {double([$low xMin]) / $dbu - $macro_halo}] [expr {double([$low yMax]) / $dbu + $macro_halo}] \
+            [expr {double([$low xMax]) / $dbu + $macro_halo}] [expr {double([$up yMin]) / $dbu - $macro_halo}]]]
+    }
+}
+puts "channel blockages: [llength $channel_blockages] at $channel_density% density"
+
 set placement_args [list -density $place_density]
 if {$timing_driven} {
     lappend placement_args -timing_driven
 }
 global_placement {*}$placement_args
+
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # chains follow the placed flops, and the repair below buffers them and scan_en
 source flow/scan_stitch.tcl

@@ -1,13 +1,10 @@
 #!/usr/bin/env python3
-"""Centres of the spare-cell groups: a greedy cover of the logic cells.
-
-Reads the logic cells' centres (one "x y" line each, in um) and writes one "x y" line for each
-group's centre, so that every logic cell lies within the planning radius of a centre, measured
-in Manhattan distance. The candidates are the logic cells' own places on a 10 um grid, so a
-group starts where logic lies; each step takes the candidate that covers the most cells still
-uncovered, and ties go to the lowest candidate, so the plan repeats exactly.
+"""Spare group centres that cover every logic cell within a Manhattan radius.
 
     spare_plan.py CELLS OUTPUT --radius 140
+
+CELLS and OUTPUT hold one "x y" line in um for each logic cell and each centre. The candidates
+are the logic cells' own places on a 10 um grid, so that a group stands where logic lies.
 """
 import argparse
 import heapq
@@ -51,6 +48,7 @@ def plan(points, radius):
 
     candidates = sorted({(round(x / GRID) * GRID, round(y / GRID) * GRID) for x, y in points})
     cover = {candidate: covered(candidate) for candidate in candidates}
+    # greedy, the candidate that covers the most cells still uncovered first and the lowest on a tie
     heap = [(-len(cells), candidate) for candidate, cells in cover.items()]
     heapq.heapify(heap)
     uncovered = set(range(len(points)))
@@ -65,7 +63,19 @@ def plan(points, radius):
             continue
         centres.append(candidate)
         uncovered -= cover[candidate]
-    return centres
+
+    # a centre whose cells all lie within another centre's radius too is dropped, last chosen first
+    count = defaultdict(int)
+    for centre in centres:
+        for index in cover[centre]:
+            count[index] += 1
+    kept = list(centres)
+    for centre in reversed(centres):
+        if all(count[index] > 1 for index in cover[centre]):
+            kept.remove(centre)
+            for index in cover[centre]:
+                count[index] -= 1
+    return kept
 
 
 def main():

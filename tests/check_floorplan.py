@@ -349,7 +349,9 @@ def trace_chain(layout, number):
 
 
 def check_chains(layout, settings):
-    scan = {plain(inst.getName()) for inst in layout.insts if SCAN_FLOP.match(inst.getMaster().getName())}
+    # spare flip-flops stay off the chains until a metal change adds one
+    scan = {plain(inst.getName()) for inst in layout.insts
+            if SCAN_FLOP.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_g")}
     unscanned = [plain(inst.getName()) for inst in layout.insts if PLAIN_FLOP.match(inst.getMaster().getName())]
     if not scan:
         return False, f"no scan flip-flop in the database ({len(unscanned)} plain flip-flops)"
