@@ -1,7 +1,8 @@
-# The output pads and their bond pads drive the board's 8 pF, which passes the pads' Liberty limits
-# and the design's transition limit. The sign-off configuration holds them to their tables' range
-# instead, so they are left out here too.
-set board_pins {u_pad_ev_*.u_pad/pad u_pad_spi_miso.u_pad/pad IO_BOND_u_pad_ev_*.u_pad/pad IO_BOND_u_pad_spi_miso.u_pad/pad}
+# The output pads, their bond pads and the output ports drive the board's 8 pF, which passes the
+# pads' Liberty limits and the design's transition limit. The sign-off configuration holds them to
+# their tables' range instead, so they are left out here too.
+set board_pins {u_pad_ev_*.u_pad/pad u_pad_spi_miso.u_pad/pad IO_BOND_u_pad_ev_*.u_pad/pad IO_BOND_u_pad_spi_miso.u_pad/pad
+    ev_data* ev_valid ev_clk spi_miso}
 
 # pins by their full names, which hold brackets both in instance names and in bus bits
 proc find_pin {name} {
