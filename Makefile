@@ -378,7 +378,7 @@ clean-flow:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xcheck clock-check floorplan-final current-density pad-list tm2-check netlist-bench \
-    tie-check spare-check power-groups
+    tie-check spare-check transition-check power-groups
 .PHONY: signoff floorplan-final current-density
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/quelea_chip.lef
 	@mkdir -p $(BUILD)/logs
@@ -408,6 +408,22 @@ SPARE_DB ?= $(BUILD)/6_final.odb
 spare-check: $(SPARE_DB)
 	openroad -python -no_splash -no_init -exit tests/check_spares.py $(SPARE_DB) --self-test \
 	    --report $(BUILD)/reports/spare_check.txt
+
+# every pin of both modes within the data transition limit, and within its slew, capacitance and
+# fanout limits, on the final database with its extracted parasitics at each corner, the
+# board-facing pads and ports aside. The check must also fail with a limit that no net meets
+.PHONY: transition-check
+transition-check: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	failed=0; for mode in func shift; do for corner in slow typ fast; do \
+	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=6_final.odb ECO_SPEF=6_final ECO_STAGE=7_transition_$${mode}_$$corner \
+	    $(OPENROAD) flow/eco_check.tcl > $(BUILD)/logs/7_transition_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/7_transition_$${mode}_$$corner.log; failed=1; }; \
+	    grep -h 'corner: no pin over' $(BUILD)/logs/7_transition_$${mode}_$$corner.log || true; done; done; \
+	test $$failed = 0
+	! ECO_MODE=func ECO_CORNER=slow ECO_INPUT=6_final.odb ECO_SPEF=6_final ECO_STAGE=7_transition_broken ECO_BREAK=1 \
+	    $(OPENROAD) flow/eco_check.tcl > $(BUILD)/logs/7_transition_broken.log 2>&1
+	grep -q 'pins over their slew, capacitance or fanout limit' $(BUILD)/logs/7_transition_broken.log
 
 # the final database and GDS of another whole run of the same commit, BASE_BUILD, against this
 # build's: sign-off's frozen check in a configuration and folder of its own, then the two GDS files

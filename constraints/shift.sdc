@@ -28,10 +28,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# data transition limit (specification, Data transition limit): an eighth of the 8.333 ns period,
-# below the Liberty's 2.5 ns, on every pin. The output pads' board-facing pins, whose edge the
-# board's 8 pF sets, are listed in the sign-off configuration and not judged by it
-set_max_transition 1.0 [current_design]
+# data transition limit
+# None here: every data path of the test clock ends at the scan-out ports, whose edge the
+# board's 8 pF sets. The flow holds every net of this mode to the functional limit of 1.0 ns
 
 # tester drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

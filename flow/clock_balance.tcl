@@ -5,7 +5,7 @@ set corners {slow}
 set stage_input $::env(ECO_INPUT)
 source flow/open.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 read_spef -corner slow $build_dir/$::env(ECO_SPEF)_slow.spef
 set stage [file rootname $::env(ECO_OUTPUT)]
 

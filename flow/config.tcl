@@ -46,6 +46,14 @@ if {[info exists ::env(FLOW_SDC)]} {
     set sdc_func $::env(FLOW_SDC)
 }
 
+# the flow holds every pin of both modes to the data transition limit, which the SDC can state
+# only by clock (specification, Data transition limit)
+set data_transition 1.0
+proc read_constraints {sdc} {
+    read_sdc $sdc
+    set_max_transition $::data_transition [current_design]
+}
+
 # synthesis
 set clock_period_ps 8333
 set tie_high {sg13g2_tiehi L_HI}

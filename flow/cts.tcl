@@ -1,7 +1,7 @@
 source flow/config.tcl
 set stage_input 3_place.odb
 source flow/open.tcl
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]

@@ -2,7 +2,7 @@ source flow/config.tcl
 set stage_input 5_1_grt.odb
 source flow/open.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 # filler before the router, so that it routes around their rails; decap cells would break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

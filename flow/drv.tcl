@@ -69,6 +69,31 @@ proc drv_violators {file} {
     return $found
 }
 
+# the slowest edge on a pin that faces no board, found among the pins over a lower limit
+proc worst_transition {file {floor 0.5}} {
+    set_max_transition $floor [current_design]
+    report_check_types -max_slew -violators -digits 3 > $file
+    set_max_transition $::data_transition [current_design]
+    set worst [list $floor "no pin over $floor ns"]
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ +\(VIOLATED\)$} $line -> name slew]} {
+            continue
+        }
+        set board 0
+        foreach pattern $::board_pins {
+            if {[string match $pattern $name]} {
+                set board 1
+            }
+        }
+        if {!$board && $slew > [lindex $worst 0]} {
+            set worst [list $slew $name]
+        }
+    }
+    close $channel
+    return $worst
+}
+
 set drv_buffers 0
 
 # the next larger drive strength of a cell, if the library has one that may be used

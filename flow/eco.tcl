@@ -8,9 +8,9 @@ set stage_input $::env(ECO_INPUT)
 source flow/open.tcl
 set ::clock_tree_built 1
 if {$mode eq "func"} {
-    read_sdc $sdc_func
+    read_constraints $sdc_func
 } else {
-    read_sdc constraints/shift.sdc
+    read_constraints constraints/shift.sdc
 }
 set stage [file rootname $::env(ECO_OUTPUT)]
 set spef_prefix 5_3_eco_input

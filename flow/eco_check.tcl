@@ -8,9 +8,9 @@ set stage_input $::env(ECO_INPUT)
 source flow/open.tcl
 set ::clock_tree_built 1
 if {$mode eq "func"} {
-    read_sdc $sdc_func
+    read_constraints $sdc_func
 } else {
-    read_sdc constraints/shift.sdc
+    read_constraints constraints/shift.sdc
 }
 read_spef -corner $corner $build_dir/$::env(ECO_SPEF)_$corner.spef
 
@@ -30,7 +30,8 @@ if {![info exists ::env(ECO_OUTPUT)]} {
     if {[llength $left] > 0} {
         error "$mode mode, $corner corner: [llength $left] pins over their slew, capacitance or fanout limit"
     }
-    puts "$mode mode, $corner corner: no pin over its slew, capacitance or fanout limit"
+    lassign [worst_transition $reports/${stage}_transition.txt] slew pin
+    puts "$mode mode, $corner corner: no pin over its slew, capacitance or fanout limit; slowest edge $slew ns at $pin"
     exit
 }
 

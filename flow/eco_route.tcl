@@ -2,7 +2,7 @@ source flow/config.tcl
 set stage_input $::env(ECO_INPUT)
 source flow/open.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 # what the repair sessions touched
 set moving {}

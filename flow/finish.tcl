@@ -2,7 +2,7 @@ source flow/config.tcl
 set stage_input 5_3_eco.odb
 source flow/open.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 check_placement
 global_connect

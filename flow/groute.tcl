@@ -2,7 +2,7 @@ source flow/config.tcl
 set stage_input 4_cts.odb
 source flow/open.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints $sdc_func
 
 # sram antenna cells
 # The sram abstract gives its pins no antenna values, so the router cannot protect the nets across

@@ -14,7 +14,7 @@ read_db $build_dir/2_2_pdn.odb
 
 # a constraint that matches nothing stops the flow
 utl::redirectStringBegin
-set failed [catch {read_sdc $sdc_func} message]
+set failed [catch {read_constraints $sdc_func} message]
 set sdc_messages [utl::redirectStringEnd]
 puts -nonewline $sdc_messages
 if {$failed} {

@@ -8,9 +8,9 @@ source flow/open.tcl
 set ::clock_tree_built 1
 set mode $::env(REPAIR_MODE)
 if {$mode eq "func"} {
-    read_sdc $sdc_func
+    read_constraints $sdc_func
 } else {
-    read_sdc constraints/shift.sdc
+    read_constraints constraints/shift.sdc
 }
 estimate_parasitics -placement
 

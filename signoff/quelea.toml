@@ -47,8 +47,8 @@ period_ns = 16.667
 uncertainty_ns = [0.05, 0.5]
 
 [[timing.macro_pin]]
-name = ["u_pad_ev_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "IO_BOND_u_pad_ev_*.u_pad/pad", "IO_BOND_u_pad_spi_miso.u_pad/pad"]
-reason = "the board's 8 pF exceeds the output pads' Liberty limit, which their delay tables still cover; the bond pads' pins are the same board-facing nodes, whose edge the board's load sets and not the design's transition limit"
+name = ["u_pad_ev_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad"]
+reason = "the board's 8 pF exceeds the output pads' Liberty limit, which their delay tables still cover"
 
 # receive FIFO
 [[crossing]]
