@@ -426,14 +426,16 @@ transition-check: $(BUILD)/6_final.odb
 	grep -q 'pins over their slew, capacitance or fanout limit' $(BUILD)/logs/7_transition_broken.log
 
 # the final database and GDS of another whole run of the same commit, BASE_BUILD, against this
-# build's: sign-off's frozen check in a configuration and folder of its own, then the two GDS files
-# shape by shape
+# build's: sign-off's frozen check in a configuration and folder of its own, with the other run's
+# DEF as its start, then the two GDS files shape by shape
 BASE_BUILD ?=
 .PHONY: base-compare
 base-compare: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@test -n "$(BASE_BUILD)" || { echo "base-compare: name the other run's build folder as BASE_BUILD"; exit 1; }
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/base.toml -j $(THREADS) --only frozen -D base=$(BASE_BUILD)/6_final.odb \
+	cmp $(BASE_BUILD)/6_final.odb $(BUILD)/6_final.odb && echo "base-compare: the final databases are equal byte for byte" \
+	    || echo "base-compare: the final databases differ byte for byte"
+	signoff run signoff/base.toml -j $(THREADS) --only frozen -D base=$(BASE_BUILD)/6_final.def \
 	    -D synth=$(BUILD)/synth.v -D final=$(BUILD)/6_final.odb -D gds=$(BUILD)/6_final.gds --out $(BUILD)/signoff-base
 	strmcmp $(BASE_BUILD)/6_final.gds $(BUILD)/6_final.gds > $(BUILD)/logs/base_compare_gds.log 2>&1 \
 	    || { head -20 $(BUILD)/logs/base_compare_gds.log; echo "base-compare: the GDS files differ"; exit 1; }
