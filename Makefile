@@ -124,7 +124,7 @@ $(BUILD)/stamps/synth.md5: $(DESIGN) $(RTL_FILES) flow/config.tcl flow/synth.tcl
 $(BUILD)/stamps/floorplan.md5: $(BUILD)/synth.v $(SDC) flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl
 $(BUILD)/stamps/pdn.md5: $(BUILD)/2_1_floorplan.odb flow/config.tcl flow/pdn.tcl flow/pad_straps.tcl flow/tm2_spacing.tcl
 $(BUILD)/stamps/place.md5: $(BUILD)/2_2_pdn.odb $(SDC) flow/config.tcl flow/place.tcl flow/layout_image.py flow/scan_stitch.tcl \
-    flow/spares.tcl flow/spare_plan.py
+    flow/spares.tcl flow/spare_plan.py flow/clock_sources.tcl
 $(BUILD)/stamps/cells.md5: $(BUILD)/stamps/synth.md5
 
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.md5
@@ -156,7 +156,8 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/quelea_chip.lef
 
-$(BUILD)/stamps/cts.md5: $(BUILD)/3_place.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/cts.tcl flow/repair.tcl
+$(BUILD)/stamps/cts.md5: $(BUILD)/3_place.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/cts.tcl flow/repair.tcl \
+    flow/clock_sources.tcl
 $(BUILD)/stamps/groute.md5: $(BUILD)/4_cts.odb $(SDC) flow/config.tcl flow/open.tcl flow/groute.tcl flow/route_layers.tcl \
     flow/congestion_map.tcl flow/congestion_image.py
 $(BUILD)/stamps/droute.md5: $(BUILD)/5_1_grt.odb $(SDC) flow/config.tcl flow/open.tcl flow/droute.tcl flow/antennas.tcl

@@ -114,14 +114,14 @@ $sram_net setSigType CLOCK
 place_near $sram_root [expr {$x - 30}] [expr {$core_y1 - 10}]
 lappend pinned $sram_root
 
-lassign [pad_output u_pad_rx_clk.u_pad] x y
+source flow/clock_sources.tcl
+set mux_sites [clock_mux_sites $block]
 set rx_mux [find_inst u_core.u_rx_clk_mux.u_mux]
-place_near $rx_mux [expr {$core_x0 + 5}] [expr {$core_y0 + 5}]
+place_near $rx_mux {*}[dict get $mux_sites u_core.u_rx_clk_mux.u_mux]
 lappend pinned $rx_mux
 
-lassign [pad_output u_pad_spi_sclk.u_pad] x y
 set spi_mux [find_inst u_core.u_spi_clk_mux.u_mux]
-place_near $spi_mux $x [expr {$core_y1 - 10}]
+place_near $spi_mux {*}[dict get $mux_sites u_core.u_spi_clk_mux.u_mux]
 lappend pinned $spi_mux
 
 # core reset synchronizer at the band's north edge

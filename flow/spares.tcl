@@ -18,12 +18,19 @@ proc spare_logic_cell {master} {
 set spare_cells_file $build_dir/spare_logic_cells.txt
 set spare_plan_file $build_dir/spare_plan.txt
 set dbu [$block getDbUnitsPerMicron]
+# the receive and SPI clock muxes count at the pad sites where the tree stage pins them
+source flow/clock_sources.tcl
+set mux_sites [clock_mux_sites $block]
 set handle [open $spare_cells_file w]
 foreach inst [$block getInsts] {
     if {![spare_logic_cell [$inst getMaster]] || [string match spare* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
+    if {[dict exists $mux_sites [$inst getName]]} {
+        puts $handle [format "%.3f %.3f" {*}[dict get $mux_sites [$inst getName]]]
+        continue
+    }
     puts $handle [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
