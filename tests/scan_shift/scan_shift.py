@@ -146,7 +146,9 @@ def trace(netlist, outputs):
             net = netlist.pins[name].get(step)
         chains.append({"flops": flops[::-1], "inverted": inverted, "lockups": lockups})
 
-    scan = {name for name, master in netlist.masters.items() if master.startswith("sg13g2_sdf")}
+    # spare flip-flops stay off the chains until a metal change adds one
+    scan = {name for name, master in netlist.masters.items()
+            if master.startswith("sg13g2_sdf") and not name.startswith("spare_g")}
     plain_flops = sorted(name for name, master in netlist.masters.items() if re.match(r"sg13g2_(df|dl[lh])", master)
                          and not master.startswith("sg13g2_dllrq"))
     on_chains = [flop for chain in chains for flop in chain["flops"]]
