@@ -98,10 +98,11 @@ set channel_density 30
 
 # spare cells (specification, Spare cells): the mix of one group, master and count; the reach
 # that every logic cell must have to a group's centre, the planning radius of the cover, which
-# leaves room for legalization, and the most that a group's cell may lie from its centre
+# leaves room for legalization, and the most that a group's cell may lie from its centre, which
+# leaves room for the later legalizations (up to 46.5 um in r26)
 set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
     sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1}
 set spare_reach 150.0
 set spare_plan_radius 140.0
 set spare_reach_margin 6.0
-set spare_group_span 40.0
+set spare_group_span 60.0

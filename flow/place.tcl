@@ -251,16 +251,11 @@ check_placement
 global_connect
 
 # the spare gates keep their cells through every repair; the flip-flops stay free, since the tree
-# builder stops on a register that it may not touch. Every spare keeps its place, because the
-# later legalizations moved a group's cells apart (r26)
+# builder stops on a register that it may not touch
 foreach inst [$block getInsts] {
-    if {![string match spare_g* [$inst getName]]} {
-        continue
-    }
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match spare_g* [$inst getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
     }
-    $inst setPlacementStatus FIRM
 }
 set spare_groups [spare_centres]
 dict for {group centre} $spare_groups {
