@@ -1058,13 +1058,15 @@ A group holds 13 cells with 194.1 um\ :sup:`2` of area and 30 inputs. Every cell
 of 1 or 2, enough for a local net within the group's reach.
 
 The groups are placed where the logic lies. After global placement the logic cells' centres
-are covered greedily with 140 um Manhattan radii, and a group is drawn around each centre in
-two rows. Legalization moves a group's centre by up to about 15 um where rows are full or
-narrow, so a logic cell that then lies more than 144 um from every group's centre gets a group
-of its own. Logic cells here are the standard cells other than buffers, delay cells, tie cells,
-diodes, fill and the spares, as in sign-off's count. The reach is 150 um: every logic cell of
-the core must lie within 150 um of a complete group's centre (the mean of its cells' centres),
-and each cell of a group within 40 um of that centre. The band, the gap, the four channels and
+are covered greedily with 140 um Manhattan radii, a centre whose cells the others cover too is
+dropped, and a group is drawn around each centre in two rows. The receive and SPI clock muxes
+count at the core edge in front of their pads, where the tree stage pins them. Legalization
+moves a group's centre by up to about 15 um where rows are full or narrow, so a logic cell that
+then lies more than 144 um from every group's centre gets a group of its own. Logic cells here
+are the standard cells other than buffers, delay cells, tie cells, diodes, fill and the spares,
+as in sign-off's count. The reach is 150 um: every logic cell of the core must lie within
+150 um of a complete group's centre (the mean of its cells' centres), and each cell of a group
+within 60 um of that centre, which leaves room for the later legalizations. The band, the gap, the four channels and
 the strips along the core's edges all get groups, because the receive capture and event output
 registers stand beside their pads along the west, south and east edges. That puts the spare
 area above the usual 1 to 3% of the logic cells' area. The run records give the count.
@@ -1211,10 +1213,19 @@ of the 8.333 ns period. The Liberty's own limit is 2.5 ns, the last point of its
 and its setup and hold tables step from 0.52 to 1.26 ns, so an edge between them is timed by
 interpolation. At the slow corner a two-input NAND with 23 fF of load takes about 0.2 ns
 longer behind a 1.5 ns edge than behind a 0.5 ns one, and a weak driver's edge on a long wire
-moves the most between the global routes' estimate and extraction. The limit is set in both modes' SDC and held from
+moves the most between the global routes' estimate and extraction. The limit is held from
 placement on, so that the placement and global-route repairs buffer long wires and the ECO
-finds nothing to add. The output pads' board-facing pins and their bond pads are left out: the
-board's 8 pF sets their edge, and the pads' delay tables cover it (see Timing budgets).
+finds nothing to add.
+
+The output pads drive the board's 8 pF, which sets the edge at their pins, bond pads and ports
+(2.3 to 3.1 ns at the slow corner) within the pads' delay tables. These board-facing nodes are
+the only pins left out. The SDC therefore states the limit by clock: ``func`` holds the data of
+``clk`` and ``rx_clk`` to 1.0 ns, which covers the core and the receive side, and sign-off
+judges it. A limit on the whole design would also reach the ports, which sign-off judges at the
+bond pads' pins and cannot exempt. The SPI and event output registers and every net of
+``shift`` (the scan enable tree and the chain links) are held to the same 1.0 ns by the flow,
+which adds the limit to the whole design when it reads either SDC, and by ``make
+transition-check`` on the final database at each corner in both modes.
 
 
 Power

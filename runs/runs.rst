@@ -201,3 +201,35 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 46,876 cells, 45.096 mW
+   * - :doc:`r24-spares-and-transition-limit`
+     - spare cells and the 1.0 ns transition limit, from a clean checkout: stopped in the ECO on the output ports (STA-0100)
+     - +0.998 at global route; +1.059 extracted ahead of the ECO (rerun by hand)
+     - 0.00
+     - not read
+     - 0
+     - not run
+     - 119 spare groups, 3,876 tie cells at placement
+   * - :doc:`r25-transition-limit-probes`
+     - sign-off's electrical check on r23 under three forms of the limit; whole run stopped at global route
+     - +0.808 at global route
+     - 0.00
+     - not read
+     - 0
+     - not run
+     - 126 spare groups
+   * - :doc:`r26-base-pair`
+     - whole run and its twin from two clean checkouts of one commit: equal databases, SIGNOFF PASS, spare check and scan shift failed
+     - +0.960
+     - 0.00
+     - +0.1000 (func, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 49,505 cells, 44.902 mW
+   * - :doc:`r27-firm-spares`
+     - whole run and its twin with FIRM spares: stopped at global route (DPL-0033)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 128 spare groups

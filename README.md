@@ -136,9 +136,12 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make floorplan pdn place` | pads, macros, power grid and placement, `build/flow/3_place.odb` |
 | `make cts route` | clock trees with hold repair in func and shift, global and detailed routing |
 | `make eco final gds views` | the ECO stage on the routed database (three rounds of clock balancing, then timing repairs and the design-rule check), fill, GDS and hand-off views in `build/flow/views` |
-| `make signoff` | the whole `signoff run` on the final database, then every own check: scan shift, four-state reset, clock trees, floorplan, current density, pad list, TM2.bR, the netlist bench, tie cells and the power split. Each runs whatever the others give, and the target fails at the end if any failed; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the whole `signoff run` on the final database, then every own check: scan shift, four-state reset, clock trees, floorplan, current density, pad list, TM2.bR, the netlist bench, tie cells, spare cells, data transitions and the power split. Each runs whatever the others give, and the target fails at the end if any failed; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make power-groups` | sign-off's power of the final database split by group (srams, clock network, registers, logic, repair buffers, pads) and cells by kind, from the files of the last `make signoff` |
 | `make tie-check` | every tie net within 8 loads and 60 um on the final database (`TIE_DB` names another) |
+| `make spare-check` | every spare group complete and in place, every logic cell within 150 um of one, spare inputs tied, outputs open, none on a clock tree or chain, on the final database (`SPARE_DB` names another) |
+| `make transition-check` | every pin of both modes within the 1.0 ns data transition limit and its own limits, at each corner on the final database, with the slowest edge |
+| `make base-compare BASE_BUILD=...` | sign-off's `frozen` check (`signoff/base.toml`, every layer kept) and `strmcmp` of this build's final database and GDS against another build of the same commit |
 | `make hold-activity` | the registers that hold their value under the sign-off workload, with their clock gates and load enables |
 | `make bus-report` | bus plan and board timing figures of the final database at the slow and fast corners; `tests/bus_table.py --report build/flow/reports/bus_report_slow.txt --run rNN --write` then rewrites the measured columns of the specification's bus plan (`--self-test` shows it refuse a truncated report) |
 | `make scan-sim xcheck` | scan shift through all chains and the four-state reset simulation on a gate netlist |
@@ -148,7 +151,10 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make lane-bench` | the lane and its banks with the kit's SRAM model |
 
 `BUILD` and `THREADS` choose the build folder (default `build/flow`) and the thread count
-(default 8). A stage is redone when the content of one of its inputs changes.
+(default 8). A stage is redone when the content of one of its inputs changes. A long run is
+started with `flow/background.sh start FOLDER LOG make signoff ...`, which runs it in a session
+of its own and records its process group in `FOLDER/run.pgid`, and stopped with
+`flow/background.sh stop FOLDER`, which ends that group only.
 
 ## Layout of the repository
 
