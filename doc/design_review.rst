@@ -6,7 +6,8 @@ concrete cases through it: area and pin counts against the floorplan, timing bud
 boundaries and corners, the clock and power plans, and the design's own hazards. Each case
 below failed on the plan, and the plan was changed as stated. Cases 15 to 18 were found when
 the changed plan was checked again, cases 19 to 23 in the layout and sign-off of run r08, and
-cases 25 to 29 in the power review of release 1.1 (run r13). The same checks found these parts sound: the bank rotation
+cases 25 to 29 in the power review of release 1.1 (run r13), and cases 30 to 33 in the review of
+release 1.2 (run r23) ahead of metal-only changes. The same checks found these parts sound: the bank rotation
 at a read-to-write distance of 5 over frame boundaries, the 8-entry receive FIFO at 100 MHz in
 and 120 MHz out, the sustained rate with lanes busy 5 cycles in 6, the SRAM read path, the
 1.5 mm crossings, the receive capture window, the pad counts per edge, and the static drop and
@@ -291,6 +292,55 @@ runs r05 to r08, which the row names.
      - workload and every bench test unchanged (locked testbench), coverage 100% of lines and
        99.2% of branches, mutants as before; run r23: sequential power 14.769 mW (19.48 mW
        in r13).
+   * - 30
+     - Release 1.2 has no spare cells, so any logic fix after the masks are made needs new
+       base layers.
+     - serious
+     - Complete groups of 13 spare cells (specification, Spare cells) are placed after global
+       placement where the logic lies, within 150 um of every logic cell, with their inputs
+       on the shared tie cells, their outputs open and ``dont_touch`` on the gates. ``make
+       spare-check`` judges the final database and fails on a copy without one group and on
+       one with a spare output wired to a logic pin.
+     - Run r28: 128 groups, 1,664 cells and 24,850 um\ :sup:`2` (3.82% of the logic cells'
+       651,261 um\ :sup:`2`), every logic cell within 145.8 um of a group's centre, 635 tie
+       cells serving spare pins; ``tests/check_spares.py`` passed on its final database. Run
+       r26 had failed it on the SPI clock mux, which the tree stage pins 308 um from every
+       group.
+   * - 31
+     - The constraints set no data transition limit, so the flow repairs to 90% of the
+       Liberty's 2.5 ns. Single-drive gates in lane 1 drove 100 to 140 fF of wire with 1.4 to
+       1.7 ns edges (r22), those paths lost 0.8 to 2.0 ns between global routing and sign-off,
+       and the ECO hid the cause with ``sg13g2_buf_8`` beside the drivers. Lane 1's base-step
+       logic was split across macro row S1, which no net can cross north to south.
+     - serious
+     - A 1.0 ns limit (specification, Data transition limit), held by every repair from
+       placement on and judged by sign-off on the data of ``clk`` and ``rx_clk`` and by ``make
+       transition-check`` on every other pin. Each channel is held to 30% density during global
+       placement (specification, Floorplan).
+     - Run r28: sign-off's electrical check passed with the limit on ``clk`` and ``rx_clk``;
+       worst setup +0.950 ns (r23: +0.655 ns); the base-step registers of both lanes gained
+       0.16 to 0.31 ns between global routing and sign-off, and the ECO added no buffer beside
+       a weak driver (r23: 10). Run r26's ``make transition-check``: slowest edge 0.980 ns at
+       the slow corner.
+   * - 32
+     - A whole run (r21) was ended by a kill meant for another run, since it was stopped by a
+       pattern that matched both.
+     - minor
+     - ``flow/background.sh`` starts a run in a session of its own, records its process group
+       and stops only that group.
+     - Runs r24 to r26 were started and stopped this way; r25 and r25b were stopped without
+       touching r24's sessions.
+   * - 33
+     - Nothing showed that a release's database comes back from its commit, which a
+       metal-only change checked by sign-off's ``frozen`` check against it needs.
+     - serious
+     - ``make base-compare`` runs sign-off's ``frozen`` check (``signoff/base.toml``, with
+       netlist, placement, base layers and every metal and via layer kept) and ``strmcmp`` on
+       the GDS against a second whole run of the same commit from another clean checkout.
+     - Runs r28 and r28b, two clean checkouts of 6080e0b at ``THREADS=7``: final databases and
+       DEFs equal byte for byte, ``frozen`` passed 22 of 22 items with no cell added, removed,
+       resized or moved and no net rerouted, and ``strmcmp`` found the GDS files equal (they
+       differ only in 610 bytes of time stamps). Against r23's build the target fails.
 
 
 Mutants that no run at the ports can see
