@@ -303,9 +303,8 @@ runs r05 to r08, which the row names.
        one with a spare output wired to a logic pin.
      - Run r28: 128 groups, 1,664 cells and 24,850 um\ :sup:`2` (3.82% of the logic cells'
        651,261 um\ :sup:`2`), every logic cell within 145.8 um of a group's centre, 635 tie
-       cells serving spare pins; ``tests/check_spares.py`` passed on its final database. Run
-       r26 had failed it on the SPI clock mux, which the tree stage pins 308 um from every
-       group.
+       cells serving spare pins; ``make spare-check`` passed. Run r26 had failed it on the SPI
+       clock mux, which the tree stage pins 308 um from every group.
    * - 31
      - The constraints set no data transition limit, so the flow repairs to 90% of the
        Liberty's 2.5 ns. Single-drive gates in lane 1 drove 100 to 140 fF of wire with 1.4 to
@@ -320,8 +319,8 @@ runs r05 to r08, which the row names.
      - Run r28: sign-off's electrical check passed with the limit on ``clk`` and ``rx_clk``;
        worst setup +0.950 ns (r23: +0.655 ns); the base-step registers of both lanes gained
        0.16 to 0.31 ns between global routing and sign-off, and the ECO added no buffer beside
-       a weak driver (r23: 10). Run r26's ``make transition-check``: slowest edge 0.980 ns at
-       the slow corner.
+       a weak driver (r23: 10); ``make transition-check`` passed, slowest edge 0.974 ns at the
+       slow corner in both modes.
    * - 32
      - A whole run (r21) was ended by a kill meant for another run, since it was stopped by a
        pattern that matched both.

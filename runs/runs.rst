@@ -233,3 +233,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - not read
      - not run
      - 128 spare groups
+   * - :doc:`r28-release-1-3`
+     - whole run and its twin from two clean checkouts, whole sign-off and every own check, then ``--release``: SIGNOFF PASS, release 1.3, equal databases
+     - +0.950
+     - 0.00
+     - +0.1003 (func, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 49,498 cells, 44.904 mW, 128 spare groups

@@ -8,41 +8,67 @@ noise in twelve 512x64 SRAMs, detects and accumulates fluorescence pulses in two
 programmable centroids, and sends it as a five-beat record on a 16-bit event bus. It is a flat
 IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
-![Routed chip](runs/img/r23-routed.png)
+![Routed chip](runs/img/r28-routed.png)
 
-Release 1.2 (commit 2201ec2) is **signed off**: run r23, a whole `make signoff` from a clean
-checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own check of
-`make signoff` passed in the same run ([r23 record](runs/r23-release-1-2.rst)).
-`signoff run --release` on the same database printed `SIGNOFF PASS quelea: 30 passed`.
-Release 1.2 recovers power against release 1.1 (commit 9ba32fa, run r12): a clock tree built to
-a skew budget and balanced again on the routed database, shared tie cells, clock gates on the
-event queues and the register file, and scan chains ordered by clock gate (Power recovery).
+Release 1.3 (commit 6080e0b) is **signed off** and is the base for metal-only changes: run
+r28, a whole `make signoff` from a clean checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own
+check of `make signoff` passed in the same run ([r28 record](runs/r28-release-1-3.rst)).
+`signoff run --release` on the same database was still running when this was written. A second whole
+run of the same commit from another clean checkout gave the same final database and GDS
+(Releases). Release 1.3 adds 128 groups of spare cells and holds every data pin to a 1.0 ns
+transition. Its function, outline, pads, macros and floorplan are release 1.2's. Every target
+of the base job is met apart from the clock network's power, 0.11% over its allowance
+(Metal-only base).
 
 ## Targets and results
 
-Every figure comes from run r23 unless another run is named.
+Every figure comes from run r28 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.655 ns at `u_lane1.base1_step_q[8]`; hold +0.1003 ns, worst of func and shift at every corner, routed and extracted | [r23](runs/r23-release-1-2.rst) |
-| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +2.32 ns, hold +0.43 ns at the pins, slow corner | [r23](runs/r23-release-1-2.rst) |
-| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.50 ns at the pins | [r23](runs/r23-release-1-2.rst) |
-| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.79 to 7.96 ns at the slow corner | [r23](runs/r23-release-1-2.rst) |
-| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.46 ns; 8 chains shift on the final netlist | [r23](runs/r23-release-1-2.rst) |
-| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r23](runs/r23-release-1-2.rst) |
-| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r23](runs/r23-release-1-2.rst) |
-| size | about 31,000 standard cells | 31,324 logic cells; 46,876 placed with scan, tree, repair and antenna cells | [r23](runs/r23-release-1-2.rst) |
-| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 53.6% routed; die 2,956 um (8.738 mm2) | [r23](runs/r23-release-1-2.rst) |
-| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.278 / 0.169 / 0.139 ns spread, gated -0.022 / +0.004 / +0.021 ns (slow, typical, fast); srams 0.692 to 0.797 ns ahead at the slow corner | [r23](runs/r23-release-1-2.rst) |
-| power | at least 20% under release 1.1's 67.51 mW | 45.096 mW (-33.2%), clock network 8.822 mW | [r23](runs/r23-release-1-2.rst) |
-| coverage | 90% of lines and branches | 100.0% lines, 99.2% branches | [r23](runs/r23-release-1-2.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r23](runs/r23-release-1-2.rst) |
-| static IR drop | 3% per rail | 0.25% (3.05 mV) at 45.096 mW | [r23](runs/r23-release-1-2.rst) |
-| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r23](runs/r23-release-1-2.rst) |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.950 ns at `u_bank1_3.read_data_q[11]` (sram read path); hold +0.1003 ns, worst of func and shift at every corner, routed and extracted | [r28](runs/r28-release-1-3.rst) |
+| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.14 ns, hold +0.41 ns at the pins, slow corner | [r28](runs/r28-release-1-3.rst) |
+| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.22 to 1.81 ns at the pins | [r28](runs/r28-release-1-3.rst) |
+| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.57 to 7.77 ns at the slow corner | [r28](runs/r28-release-1-3.rst) |
+| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.88 ns; 8 chains shift on the final netlist | [r28](runs/r28-release-1-3.rst) |
+| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r28](runs/r28-release-1-3.rst) |
+| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r28](runs/r28-release-1-3.rst) |
+| size | about 31,000 standard cells | 31,324 logic cells; 49,498 placed with scan, tree, repair, antenna and spare cells | [r28](runs/r28-release-1-3.rst) |
+| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 54.4% routed; die 2,956 um (8.738 mm2) | [r28](runs/r28-release-1-3.rst) |
+| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.230 / 0.136 / 0.118 ns spread, gated +0.024 / +0.020 / +0.021 ns (slow, typical, fast); srams 0.674 to 0.804 ns ahead at the slow corner | [r28](runs/r28-release-1-3.rst) |
+| data transition | at most 1.0 ns on every data pin in both modes | slowest 0.974 ns at the slow corner in both modes (`make transition-check`); sign-off judges the data of `clk` and `rx_clk` | [r28](runs/r28-release-1-3.rst) |
+| spare cells | complete groups within 150 um of every logic cell | 128 groups of 13 cells, 24,850 um2 (3.82% of the logic cells' area), farthest logic cell 145.8 um | [r28](runs/r28-release-1-3.rst) |
+| power | at least 20% under release 1.1's 67.51 mW | 44.904 mW (-33.5%), clock network 9.008 mW | [r28](runs/r28-release-1-3.rst) |
+| coverage | 90% of lines and branches | 100.0% lines, 99.2% branches | [r28](runs/r28-release-1-3.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r28](runs/r28-release-1-3.rst) |
+| static IR drop | 3% per rail | 0.25% (2.96 mV) at 44.904 mW | [r28](runs/r28-release-1-3.rst) |
+| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r28](runs/r28-release-1-3.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
 [signoff/pending](signoff/pending). Each mode's worst slack is given as sign-off reports it:
-func +0.655 ns (above), shift +18.46 ns at `ev_data[4]` (r23).
+func +0.950 ns (above), shift +18.88 ns at `ev_data[1]` (r28).
+
+## Metal-only base (release 1.3)
+
+Release 1.3 prepares the chip for fixes in metal only. Against release 1.2 (run r23) it adds
+spare cells, holds every data pin to a 1.0 ns transition from placement on, and keeps lane 1's
+base-step logic in the band by holding the channels to 30% density during global placement.
+Release 1.3's database comes back from its commit (Releases).
+
+| figure | r23 (release 1.2) | r28 (release 1.3) | target |
+|---|---|---|---|
+| `power_mw` | 45.096 mW | 44.904 mW (-0.43%) | at most 2% above r23: met |
+| `clock_power_mw` | 8.822 mW | 9.008 mW (+2.11%) | at most 2% above r23 (8.998 mW): not met, 0.010 mW over (r28 record) |
+| worst setup, func, slow | +0.655 ns | +0.950 ns | at least +0.42 ns: met |
+| worst hold | +0.1003 ns | +0.1003 ns (func, fast); shift +0.1079 ns | at least +0.08 ns: met |
+| spare cells | none | 128 groups, 1,664 cells, 24,850 um2, 3.82% of the logic cells' area | every logic cell within 150 um of a complete group: met (145.8 um) |
+| tie cells | 3,336 | 3,913 (3,278 for logic pins only, 581 for spare pins only, 54 for both) | only the spares' additions: met |
+| slowest data edge, slow corner | 2.008 ns (r23's database under the new limit, r25) | 0.974 ns (`make transition-check`, both modes) | at most 1.0 ns: met |
+| base-step registers, loss from global route to sign-off | 0.8 to 2.0 ns (r22) | none (each gained 0.16 to 0.31 ns) | at most 0.3 ns: met |
+| ECO buffers beside weak drivers | 10 | 0 | none on the base-step paths: met |
+| clock plan, slow: spread / srams ahead / gated | 0.278 ns / 0.692 to 0.797 ns / -0.022 ns | 0.230 ns / 0.674 to 0.804 ns / +0.024 ns | 0.35 ns / 0.55 to 0.85 ns / 0.10 ns |
+| sustained rate, write-back | 32.557 kframes/s, 6 cycles | 32.557 kframes/s, 6 cycles | 32.5 kframes/s, 7 cycles |
+| IR drop, DRC, LVS | 0.25%, 0, clean | 0.25%, 0, clean | as in r23 |
 
 ## Power recovery
 
@@ -80,22 +106,53 @@ routed tree again on its extracted parasitics, with delay cells ahead of early b
 the srams, before its timing repairs (runs r20 to r22). The ECO then repairs setup and hold
 twice, the second time on the extraction of the first round's routed cells (r22, r23).
 
+## Spare cells
+
+Release 1.3 carries 128 complete groups of spare cells (1,664 cells, 24,850 um2, 3.82% of the
+logic cells' area), so that a logic fix found after the masks are made can go in as a change of
+the metal layers and vias only. A group holds two each of `sg13g2_nand2_1`, `sg13g2_nor2_1` and
+`sg13g2_inv_1`, and one each of `sg13g2_xnor2_1`, `sg13g2_mux2_1`, `sg13g2_a21oi_1`,
+`sg13g2_o21ai_1`, `sg13g2_buf_2`, `sg13g2_sdfrbpq_1` (the chains' scan flip-flop with
+asynchronous reset) and `sg13g2_slgcp_1` (the RTL's clock gate). The groups stand where the
+logic lies, in the band, the gap, the channels and the edge strips, and every logic cell of the
+core lies within 150 um of a complete group's centre. The specification's Spare cells section
+gives the mix, its reasons and the placement rule.
+
+![Spare groups](runs/img/r28-spares.png)
+
+Every spare input is tied through the shared tie cells (the flip-flop's `RESET_B` high, every
+other input low) and every output is open. The gates carry `dont_touch`; the flip-flops stay
+free for the clock tree builder. `make spare-check` judges the final database and is part of
+`make signoff`. The views hold the list of spares (`quelea_chip_spares.txt`: instance, cell,
+place, group), generated by `flow/spare_list.py`.
+
+A metal-only change on release 1.3 starts from its final database, which a rebuild of commit
+6080e0b gives again exactly (Releases). It takes the nearest complete group, moves the inputs it
+needs from their tie net to the logic and connects the output, leaving every cell where it is.
+An added register takes its clock from the nearest leaf net of its domain and joins a chain
+between two neighbours by `SCD` and `Q`. Sign-off's `frozen` check, with `base_layers` kept
+against release 1.3's final database, then shows that only metal and vias changed.
+
 ## Releases
 
-Release 1.2 is commit 2201ec2. Its views (GDS, LEF, Liberty at the slow, typical and fast
-corners, netlists, SPEF and the SDC of both modes) are built by `make views` and listed in the
-integration guide's Hand-off views. The run behind it is r23, a whole `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder: SIGNOFF
-PASS and every own check passed. `signoff run --release` on the same database, in a folder of
-its own: SIGNOFF PASS, 30 passed, with the run's figures within 2% of
-`runs/signoff.csv`, which holds r23's record. Later commits on main add records and documents
-only. The RTL is that of 09f861f (Layout of the repository), and the outline, pads, macros and
-floorplan are release 1.1's.
+Release 1.3 is commit 6080e0b, the base for metal-only changes. Its views, the spare-cell list
+among them, are built by `make views` and listed in the integration guide's Hand-off views.
+The run behind it is r28, a whole `make signoff THREADS=7 SIGNOFF_FLAGS=--record` from a clean
+checkout with an empty build folder: SIGNOFF PASS and every own check passed. `signoff run --release` on the same
+database, in a folder of its own, was still running when this was written. Run r28b built the same commit from another
+clean checkout with an empty build folder (`make gds THREADS=7`), and `make base-compare
+BASE_BUILD=...` found the two final databases and GDS files equal: sign-off's `frozen` check
+with netlist, placement, base layers and every metal and via layer kept passed, and `strmcmp`
+found no difference (r28 record). The database therefore comes back from its commit, with
+the same thread count (`THREADS=7`), for the `frozen` check of the change that follows. The
+outline, pads, macros and floorplan are release 1.1's, and the RTL is that of 09f861f.
 
-Release 1.1 is commit 9ba32fa (run r12, SIGNOFF PASS and every own check; `--release` SIGNOFF
-PASS, 30 passed). It is rebuilt from its own commit, whose flow and RTL differ from main's:
-`git checkout 9ba32fa`, then `make signoff THREADS=8` with an empty build folder. Run r13 did
-this to the final database and matched r12 to the last digit.
+Release 1.2 is commit 2201ec2 (run r23, SIGNOFF PASS and every own check; `--release` SIGNOFF
+PASS, 30 passed). Release 1.1 is commit 9ba32fa (run r12; `--release` SIGNOFF PASS, 30
+passed). Each is rebuilt from its own commit, whose flow differs from main's: `git checkout
+2201ec2` (or 9ba32fa) in a fresh clone, then `make signoff THREADS=12` (release 1.2, as in
+r23) or `make signoff THREADS=8` (release 1.1, as in r12) with an empty build folder. Run r13
+rebuilt release 1.1 this way and matched r12 to the last digit.
 
 ## Known limits
 
@@ -107,10 +164,19 @@ this to the final database and matched r12 to the last digit.
   nets of each cross the band's midline (bus plan).
 - The equivalence check rests 13 of about 19,900 compare points on random simulation, not a
   proof.
-- Lane 1's base-step paths (`u_lane1.base0_step_q`, `base1_step_q`) lose 0.8 to 2.0 ns of setup
-  between global and detailed routing, where single-drive gates drive 90 to 140 fF of wire in
-  the south channel. The ECO puts buffers beside those drivers and repairs the paths twice, but
-  the cause lies in the placement and is not fixed.
+- The spare cells take 3.82% of the logic cells' area, above the usual 1 to 3%, because the
+  receive capture and event output registers line the core's west, south and east edges and
+  the 150 um reach covers them too.
+- Sign-off judges the 1.0 ns transition limit on the data of `clk` and `rx_clk` only. The SPI
+  and event output registers and the nets of shift mode (scan enable tree, chain links) are held
+  to it by the flow and judged by `make transition-check`, not by sign-off, because a limit on
+  the whole design also reaches the output ports, which sign-off judges at the bond pads' pins
+  and cannot exempt (r25).
+- The clock network takes 9.008 mW in release 1.3, 2.11% above release 1.2's 8.822 mW against
+  the 2% allowed: the tree's routed wire grew from 290 to 295 mm with the new placement (r28
+  record). One attempt was made.
+- A release's database comes back exactly from its commit with the thread count of its run
+  (`THREADS=7` for release 1.3); other thread counts were not tried.
 - The clock latency of `clk` is about 3.2 ns at the slow corner, since the tree stage's
   matching and the routed balancing add delay cells rather than remove them.
 - `repair_timing -recover_power` is not used: after the tree it broke the flow's slew margin on
