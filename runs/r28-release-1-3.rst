@@ -1,5 +1,5 @@
-r28: release 1.3, whole run and its twin: SIGNOFF PASS and every own check
-==========================================================================
+r28: release 1.3, whole run and its twin: SIGNOFF PASS, every own check, --release
+=================================================================================
 
 ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 6080e0b with
 an empty build folder: every stage from synthesis to the views, then ``signoff run`` and every
@@ -50,7 +50,13 @@ The release run:
 
 ::
 
-    (still running when this record was written)
+    PASS  slack        42 of 42 items passed, 148 s
+    PASS  clocks       19 of 19 items passed, 189 s
+    PASS  power        5 of 5 items passed, 515 s
+    PASS  lvs          24 of 24 items passed, 1404 s
+    PASS  drc          3 of 3 items passed, 3983 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS quelea: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The base comparison
 -------------------

@@ -13,7 +13,7 @@ IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 Release 1.3 (commit 6080e0b) is **signed off** and is the base for metal-only changes: run
 r28, a whole `make signoff` from a clean checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own
 check of `make signoff` passed in the same run ([r28 record](runs/r28-release-1-3.rst)).
-`signoff run --release` on the same database was still running when this was written. A second whole
+`signoff run --release` on the same database printed `SIGNOFF PASS quelea: 30 passed`. A second whole
 run of the same commit from another clean checkout gave the same final database and GDS
 (Releases). Release 1.3 adds 128 groups of spare cells and holds every data pin to a 1.0 ns
 transition. Its function, outline, pads, macros and floorplan are release 1.2's. Every target
@@ -139,7 +139,8 @@ Release 1.3 is commit 6080e0b, the base for metal-only changes. Its views, the s
 among them, are built by `make views` and listed in the integration guide's Hand-off views.
 The run behind it is r28, a whole `make signoff THREADS=7 SIGNOFF_FLAGS=--record` from a clean
 checkout with an empty build folder: SIGNOFF PASS and every own check passed. `signoff run --release` on the same
-database, in a folder of its own, was still running when this was written. Run r28b built the same commit from another
+database, in a folder of its own: SIGNOFF PASS, 30 passed, with the run's figures within 2% of
+`runs/signoff.csv`, which holds r28's record. Run r28b built the same commit from another
 clean checkout with an empty build folder (`make gds THREADS=7`), and `make base-compare
 BASE_BUILD=...` found the two final databases and GDS files equal: sign-off's `frozen` check
 with netlist, placement, base layers and every metal and via layer kept passed, and `strmcmp`
