@@ -356,12 +356,12 @@ in the word read, before this frame's update.
      - b0u, b1u, nu, and t, d, s0, s1 stay 0
      - none
    * - open (d > 0)
-     - rs <= th_off
+     - rs <= th_off, or t = 1 and both r0 >> ``BASE_SHIFT`` and r1 >> ``BASE_SHIFT`` are 0
      - b0u, b1u, nu, and t, d, s0, s1 cleared
      - d, s0, s1, t as read
    * - open, t = 1
-     - rs > th_off
-     - unchanged
+     - otherwise
+     - b0u, b1u, nu, and t, d, s0, s1 unchanged
      - none
    * - open, t = 0
      - rs > th_off, and d = 127 or s0 + c0 or s1 + c1 outside -1,024 to 1,023
@@ -374,13 +374,48 @@ in the word read, before this frame's update.
 
 The frame in which a pulse ends is not counted in its sums. The end test is inclusive, so a
 quiet well whose noise estimate has decayed to zero still closes its pulse when its residual
-returns to zero. Baselines and noise are frozen
-while a pulse is open. Duration and both sums stop together in the first frame in which any
-of them would leave its range, and the pulse stays open to its end. The sums and the duration
-therefore describe the same frames, and the intensity and ratio computed from them stay exact
-for those frames. The record carries t as its truncated flag. The sums are signed, because
-within a dim pulse one gate can fall below its baseline. Their clamping to zero is left to
-the classifier.
+returns to zero. Baselines and noise are frozen while a pulse is open and t is 0. Duration and
+both sums stop together in the first frame in which any of them would leave its range. The
+sums and the duration therefore describe the same frames, and the intensity and ratio computed
+from them stay exact for those frames. The record carries t as its truncated flag. The sums
+are signed, because within a dim pulse one gate can fall below its baseline. Their clamping
+to zero is left to the classifier.
+
+From the frame after t is set, the baselines and the noise follow the residual as in a closed
+well, and the pulse ends when rs falls to th_off or when neither baseline moves. A well whose
+background rises and stays therefore takes up the new background and goes on detecting. With
+a constant sample, r0 and r1 each come at least 1 closer to the range 0 to 2\ :sup:`BASE_SHIFT` - 1
+in every frame until they lie in it, so the pulse ends at most 4,096 frames after the frame
+that sets t (9 frames after it in the example below).
+
+.. list-table:: Background step under one well (``FILTER`` = 0x0044, ``THRESHOLD`` = 0x0810, ``INIT_NOISE`` = 16, ``HOLDOFF`` = 0)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - frame
+     - x0, x1
+     - word written, event
+   * - 0 (fresh)
+     - 20, 25
+     - b0 = 160, b1 = 200, n = 16
+   * - 4
+     - 50, 45
+     - rs = 400 > th_on = 52, the pulse opens with n = 13
+   * - 37
+     - 50, 45
+     - d = 34, s0 = 1,020, s1 = 680
+   * - 38
+     - 50, 45
+     - s0 + c0 would reach 1,050, so t = 1
+   * - 39 to 46
+     - 50, 45
+     - b0 = 175 ... 254, b1 = 210 ... 261, n = 37 ... 133, rs stays above th_off
+   * - 47
+     - 50, 45
+     - rs = 245 <= th_off = 266, event d = 34, s0 = 1,020, s1 = 680, t = 1
+   * - 100 to 102
+     - 200, 125
+     - a pulse on the new background, event at frame 103 with d = 3, s0 = 456, s1 = 246, t = 0
 
 An event carries the well index 2j + l, d, s0, s1 and t (43 bits). It is valid at E5 and is
 pushed into the lane's queue in the same cycle.

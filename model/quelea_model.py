@@ -116,8 +116,10 @@ def lane_update(word, x0, x1, s, detect, fresh):
     threshold_off = (n * s.k_off) >> 2
     c0 = (r0 + 4) >> 3
     c1 = (r1 + 4) >> 3
-    b0_update = min(max(b0 + (r0 >> s.base_shift), 0), 4095)
-    b1_update = min(max(b1 + (r1 >> s.base_shift), 0), 4095)
+    step0 = r0 >> s.base_shift
+    step1 = r1 >> s.base_shift
+    b0_update = min(max(b0 + step0, 0), 4095)
+    b1_update = min(max(b1 + step1, 0), 4095)
     n_update = n + ((a - n) >> s.noise_shift)
 
     if d == 0:
@@ -125,12 +127,13 @@ def lane_update(word, x0, x1, s, detect, fresh):
             return pack_word(b0, b1, n, 0, 1, c0, c1), None
         return pack_word(b0_update, b1_update, n_update, 0, 0, 0, 0), None
 
-    if rs <= threshold_off:
+    # a truncated pulse follows the background and ends once the baselines settle
+    if rs <= threshold_off or (t and step0 == 0 and step1 == 0):
         event = dict(dur=d, sum0=s0, sum1=s1, trunc=t)
         return pack_word(b0_update, b1_update, n_update, 0, 0, 0, 0), event
 
     if t:
-        return word, None
+        return pack_word(b0_update, b1_update, n_update, 1, d, s0, s1), None
 
     # stop duration and both sums together so that mean and ratio stay exact
     sum0 = s0 + c0

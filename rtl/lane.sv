@@ -87,6 +87,7 @@ module lane #(
     logic signed [11:0] sum0_next;
     logic signed [11:0] sum1_next;
     logic               stop;
+    logic               settled;
     logic               opening;
     logic               closing;
     logic               tracking;
@@ -202,8 +203,11 @@ module lane #(
     // E5 decision
     assign opening = detect_q[4] && !fresh_q[4] && (duration_held == 7'd0)
                      && (15'(residual_sum_q) > $signed({1'b0, on_threshold_q}));
+    // once its sums stop, a pulse tracks the background again and also ends when neither
+    // baseline moves, because the rounding of the steps can hold a lasting rise above th_off
+    assign settled = (base0_step_q == 13'sd0) && (base1_step_q == 13'sd0);
     assign closing = !fresh_q[4] && (duration_held != 7'd0)
-                     && (15'(residual_sum_q) <= $signed({1'b0, off_threshold_q}));
+                     && ((15'(residual_sum_q) <= $signed({1'b0, off_threshold_q})) || (truncated_held && settled));
     assign tracking = closing || ((duration_held == 7'd0) && !opening);
 
     always_comb begin
@@ -214,12 +218,12 @@ module lane #(
             word_next = {30'd0, noise_sum[9:0], base1_sum[11:0], base0_sum[11:0]};
         end else if (opening) begin
             word_next = {start1_q, start0_q, 7'd1, 1'b0, noise_held, base1_held, base0_held};
-        end else if (!truncated_held) begin
-            if (stop) begin
-                word_next[34] = 1'b1;
-            end else begin
-                word_next = {sum1_next[10:0], sum0_next[10:0], duration_held + 7'd1, 1'b0, noise_held, base1_held, base0_held};
-            end
+        end else if (truncated_held) begin
+            word_next[33:0] = {noise_sum[9:0], base1_sum[11:0], base0_sum[11:0]};
+        end else if (stop) begin
+            word_next[34] = 1'b1;
+        end else begin
+            word_next = {sum1_next[10:0], sum0_next[10:0], duration_held + 7'd1, 1'b0, noise_held, base1_held, base0_held};
         end
     end
 
