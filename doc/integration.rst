@@ -179,16 +179,19 @@ Clocks the board must supply
      - frequency
      - source and use
    * - ``clk``
-     - 120 MHz
+     - up to 120 MHz, and at least 20 MHz while the host sends SPI frames
      - board oscillator. It must run whenever ``rst_n`` is released and whenever the host
-       sends SPI frames.
+       sends SPI frames. Valid beats that come faster than one per ``clk`` cycle overflow
+       the receive FIFO.
    * - ``rx_clk``
      - up to 100 MHz
-     - forwarded by the sensor die with the receive data. It may stop at any time, because
-       the chip counts only valid beats and a frame that resumes is processed as usual.
+     - forwarded by the sensor die with the receive data. It may stop once one more rising
+       edge has followed the last valid beat, which the chip holds in its capture registers
+       until that edge. A frame that resumes is processed as usual.
    * - ``spi_sclk``
      - up to 20 MHz
-     - the SPI host, low while idle and running only while ``spi_cs_n`` is low
+     - the SPI host, low when ``spi_cs_n`` falls and rising only while ``spi_cs_n`` is low.
+       ``spi_cs_n`` may rise before or after the last falling edge
    * - ``clk`` in test mode
      - up to 20 MHz
      - the tester, for scan shift and capture
@@ -332,7 +335,14 @@ Only shift is timed in test mode. There ``scan_en`` is an input like the others,
 test period, and its buffer tree to every scan enable is built and checked for slew and load. For a capture pulse (``scan_en`` at 0) the functional paths
 have more time than in func, but hold from the inputs and between the domains that share
 ``clk`` only in test mode is not checked. The tester must hold every input steady from one test
-period before the capture pulse to one test period after it.
+period before the capture pulse to one test period after it. That covers the paths from the
+inputs only. In test mode the receive FIFO's write side and the SPI slave are clocked from
+the clock muxes' inputs, ahead of the balanced tree of ``clk``, so the tester must mask the
+value captured by the ``clk`` registers that they feed: the FIFO read-data register
+``u_core.u_rx_fifo.data_q`` (37 bits), the first stages of the write-pointer synchronizers (4)
+and of the overflow synchronizer (1), the first stages of the register file's write and read
+request synchronizers (2), and its held write address, read address and write data
+``u_core.u_regs.write_addr_q``, ``read_addr_q`` and ``write_data_q`` (7, 7 and 16).
 
 
 Hand-off views

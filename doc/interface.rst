@@ -132,7 +132,9 @@ after a rising edge of ``rx_clk`` at its pin. Input edges are timed as driven by
 ``sg13g2_buf_4``.
 
 A cycle with ``rx_valid`` low carries no beat, and ``rx_data`` and ``rx_frame`` are ignored in
-it. Beat k of a frame (0 to 3,071) carries wells 2k and 2k + 1.
+it. Beat k of a frame (0 to 3,071) carries wells 2k and 2k + 1. A beat waits in the capture
+registers until the next rising edge of ``rx_clk`` writes it into the receive FIFO, so
+``rx_clk`` may stop only after one more rising edge has followed the last valid beat.
 
 .. list-table:: Beat layout
    :header-rows: 1
@@ -150,8 +152,8 @@ it. Beat k of a frame (0 to 3,071) carries wells 2k and 2k + 1.
      - well 2k + 1, late gate count x1, unsigned
 
 A frame is 3,072 beats. Its first beat has ``rx_frame`` at 1 and the others have it at 0.
-Idle cycles may fall anywhere between beats. At the sustained rate of 32.5 kframes/s the
-sensor sends 3,072 beats in every 3,077 cycles of a 100 MHz ``rx_clk``.
+Idle cycles may fall anywhere between beats. The chip takes a beat in every cycle of
+``rx_clk``, so at 100 MHz gapless frames arrive at 32,552 frames/s (200 M well-samples/s).
 
 
 Event bus
@@ -270,6 +272,9 @@ period. A frame starts when ``spi_cs_n`` falls, and the edges below are counted 
    * - 17 to 32, read
      - ignored
      - data bits 15 to 0 if READY is 1, else 0
+   * - 33 on, read
+     - ignored
+     - 0
 
 One frame carries one access. Edges after the last one of the frame are ignored until
 ``spi_cs_n`` rises. A frame that ends early, with ``spi_cs_n`` rising before edge 24 of a
@@ -278,10 +283,10 @@ not a read.
 
 A write takes effect within five ``clk`` cycles after edge 24. A read returns the register
 as it stood in a single ``clk`` cycle between edges 8 and 15, and READY is 1 when the
-register file answered in time. With ``clk`` running, the register file out of reset and
-``spi_sclk`` at 20 MHz or below, READY is always 1. READY is 0 while the register file is
-held in reset or ``clk`` is stopped, and the data bits are then 0. The host must keep ``clk``
-running while it sends frames.
+register file answered in time. With ``clk`` at 20 MHz or more, the register file out of
+reset and ``spi_sclk`` at 20 MHz or below, READY is always 1. READY is 0 while the register
+file is held in reset or ``clk`` is stopped, and the data bits are then 0. The host must keep
+``clk`` running while it sends frames.
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -294,6 +299,10 @@ running while it sends frames.
    * - ``spi_cs_n`` and ``spi_mosi`` at the pins, from the ``spi_sclk`` edge that launches
        them
      - within 40% of the period
+   * - ``spi_sclk`` when ``spi_cs_n`` falls
+     - low
+   * - ``spi_cs_n`` rising against the last falling edge of ``spi_sclk``
+     - before or after it
    * - ``spi_miso`` at the host, host wire and setup
      - 40% of the period before the sampling edge
    * - ``spi_cs_n`` high between frames
@@ -361,7 +370,8 @@ loaded by ``rst_n``. A datapath reset changes no register.
      - ``RECORD_COUNT``
      - RO
      - 0x0000
-     - records sent on the event bus, wraps at 16 bits
+     - records sent on the event bus, wraps at 16 bits. A record is counted on the ``clk``
+       edge that launches its fifth beat
    * - 0x10
      - ``FILTER``
      - RW
@@ -412,7 +422,8 @@ loaded by ``rst_n``. A datapath reset changes no register.
      - function
    * - 0
      - ``ENABLE``
-     - 1 processes beats from the next frame start on, 0 drops beats
+     - 1 processes beats from the next frame start on, 0 drops beats. A write that leaves
+       ``ENABLE`` at 1 does not restart the frame
    * - 1
      - ``DP_RESET``
      - 1 holds the datapath in reset until written back to 0
@@ -444,7 +455,7 @@ loaded by ``rst_n``. A datapath reset changes no register.
      - the dispatch is inside a frame
    * - 5
      - ``DETECTING``
-     - the current frame has pulse detection on
+     - the current frame has pulse detection on, 0 while ``RUNNING`` is 0
 
 The receive side keeps its own overflow flag, which only ``rst_n`` or a datapath reset
 clears, and sets ``RX_OVERFLOW`` again in every ``clk`` cycle while it stands. A
@@ -561,7 +572,8 @@ No reset clears the state words in SRAM, because the first frame after every res
      - unaffected
    * - event bus during
      - ``ev_valid`` and ``ev_clk`` low, a record in flight is cut at once
-     - the record in flight sends its five beats, then ``ev_valid`` stays low, ``ev_clk``
+     - the record in flight sends its five beats, and so does a record that starts up to one
+       ``clk`` cycle after the write takes effect. Then ``ev_valid`` stays low and ``ev_clk``
        runs
      - unaffected
    * - SPI during

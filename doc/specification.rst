@@ -484,7 +484,8 @@ class, lane, truncated flag, well, duration, intensity, ratio and lifetime (58 b
 Event transmitter
 -----------------
 
-``event_tx`` keeps 16 records in the ``clk`` domain. A record offered while it is full is
+``event_tx`` keeps 16 records in the ``clk`` domain, and the record being sent is one of them
+until its fifth beat. A record offered while it is full is
 dropped and counted in ``RECORD_DROPS``. An 8-bit sequence number counts every record offered,
 dropped or not, and goes into the header beat. The board sees a gap where records were
 lost.
@@ -548,7 +549,7 @@ Clocking and modes
      - pad ``spi_sclk``, north
      - 50 ns
      - ``clk`` through ``u_spi_clk_mux``
-     - SPI slave, runs only while ``spi_cs_n`` is low
+     - SPI slave. ``spi_sclk`` is low when ``spi_cs_n`` falls and rises only while it is low
    * - ``ev_clk``
      - ``ev_clk_div_q`` through ``u_ev_clk_mux``, pad ``ev_clk``, east
      - 16.667 ns
@@ -572,7 +573,7 @@ Port budgets count from the clock pin of their interface.
      - ``test_mode`` = 0, ``scan_en`` = 0
      - all four clocks at their functional periods
    * - shift
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` timed as an input
      - ``clk`` at 20 MHz drives every domain, the scan data checks and the resets are timed,
        every port 40% of the test period in and out
 
@@ -580,9 +581,35 @@ Capture is not a mode of its own. With ``scan_en`` held at 1 the timer would sti
 functional data inputs of the scan flip-flops, so ``shift`` switches those checks off, as
 ``func`` does the scan data checks. The functional paths are timed in ``func`` only, at the
 functional clocks, and a capture pulse at 20 MHz has more time than those. Hold of capture paths
-from the inputs, and between domains that share ``clk`` only in test mode (the receive FIFO and
-the SPI handshakes), is not timed, so a tester must hold its inputs steady around the capture
-pulse.
+from the inputs is not timed, so a tester must hold its inputs steady around the capture
+pulse. Inside the chip, the receive FIFO's write side and the SPI slave are clocked in test
+mode from the clock muxes' inputs, ahead of the balanced tree of ``clk``, and they launch into
+``clk`` registers that capture late. This hold is timed in no mode (``func`` declares the
+crossings false, ``shift`` switches the functional data checks off), so the tester must mask
+the captured value of these flip-flops:
+
+.. list-table:: Capture flip-flops to mask in test mode
+   :header-rows: 1
+   :widths: 62 14 24
+
+   * - flip-flops
+     - bits
+     - launched by
+   * - ``u_core.u_rx_fifo.data_q``, the FIFO read-data register
+     - 37
+     - FIFO words
+   * - first stages of ``u_core.u_rx_fifo.g_sync[*].u_wr_gray_sync``
+     - 4
+     - write pointer
+   * - first stage of ``u_core.u_rx_overflow_sync``
+     - 1
+     - overflow flag
+   * - first stages of ``u_core.u_regs.u_write_sync`` and ``u_core.u_regs.u_read_sync``
+     - 2
+     - SPI request toggles
+   * - ``u_core.u_regs.write_addr_q``, ``read_addr_q`` and ``write_data_q``
+     - 7, 7, 16
+     - SPI address and data words
 
 In test mode the three clock muxes give the receive domain, the SPI domain and the event
 output registers the ``clk`` pad. All flip-flops are then on scan chains clocked from one
@@ -735,7 +762,7 @@ Resets
 
 ``rst_n`` asserts asynchronously in every domain. The ``clk`` domain releases it through
 ``u_core_rst`` and the ``rx_clk`` domain through ``u_rx_rst``, each after two edges of its
-clock. The SPI domain has no synchronizer, because ``spi_sclk`` runs only inside a frame and
+clock. The SPI domain has no synchronizer, because ``spi_sclk`` rises only inside a frame and
 a synchronizer would release on the first two edges of the next frame and lose its first two
 bits. Its shift and bit-count logic is cleared while ``rst_n`` is low or ``spi_cs_n`` is
 high, and its handshake flip-flops while ``rst_n`` is low. Both are released while
@@ -844,7 +871,7 @@ The clock gates added for release 1.2 made the netlist smaller, so it now fills 
 The first synthesis sets the exact cell area and with it the core side. With each lane's
 registers kept apart it gives a core of 2,199.84 x 2,199.96 um, and the 58 um ring gap keeps
 the die at 2,956 um, inside the outline limit of 8.74 mm\ :sup:`2`. A pad row runs
-between the 180 um corner cells and is 2,910 - 2 x (140 + 180) = 2,270 um long. Pads are
+between the 180 um corner cells and is 2,956 - 2 x (140 + 180) = 2,316 um long. Pads are
 80 um wide, and the pads of a side are spread evenly along its row.
 
 .. list-table:: Pad rows
@@ -860,22 +887,22 @@ between the 180 um corner cells and is 2,910 - 2 x (140 + 180) = 2,270 um long. 
      - receive, ``rx_clk``
      - 24
      - 1,920
-     - 350
+     - 396
    * - west
      - receive
      - 23
      - 1,840
-     - 430
+     - 476
    * - east
      - event
      - 22
      - 1,760
-     - 510
+     - 556
    * - north
      - clock, reset, SPI, test
      - 12
      - 960
-     - 1,310
+     - 1,356
 
 Every edge holds one ``VDD``, one ``VSS``, one ``IOVDD`` and one ``IOVSS`` pad. The fullest
 row would fit a die of 1,920 + 2 x 320 = 2,560 um. The die size is set by the core and not
@@ -1317,10 +1344,10 @@ core. The grid is planned as follows.
 
 Straps run in ``VDD`` and ``VSS`` pairs 6 um apart, a pair every 75.6 um (20 rows), and
 stacked vias join them to the rails. The ring holds one ``VDD`` and one ``VSS`` line on each
-top layer, 10 um wide and 5 um apart, 15 um from the core, inside the 58 um gap. On
+top layer, 10 um wide and 6 um apart, 15 um from the core, inside the 58 um gap. On
 ``TopMetal2`` a line wider than 5 um must keep 5 um from a neighbour that runs beside it for
-more than 50 um (the kit's TM2.bR). The ring lines are the only ones that wide, and they keep
-5 um.
+more than 50 um (the kit's TM2.bR). This binds the ring lines and the 20 um straps from the
+``VDD`` pads, and both keep at least 5 um.
 
 .. list-table:: Static drop per rail (estimated)
    :header-rows: 1
