@@ -41,6 +41,7 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
+      "+test=background_step",
       "+test=framing",
       "+test=enable",
       "+test=registers",

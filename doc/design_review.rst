@@ -6,10 +6,10 @@ concrete cases through it: area and pin counts against the floorplan, timing bud
 boundaries and corners, the clock and power plans, and the design's own hazards. Each case
 below failed on the plan, and the plan was changed as stated. Cases 15 to 18 were found when
 the changed plan was checked again, cases 19 to 23 in the layout and sign-off of run r08, and
-cases 25 to 29 in the power review of release 1.1 (run r13), and cases 30 to 33 in the review of
-release 1.2 (run r23) ahead of metal-only changes. The same checks found these parts sound: the bank rotation
-at a read-to-write distance of 5 over frame boundaries, the 8-entry receive FIFO at 100 MHz in
-and 120 MHz out, the sustained rate with lanes busy 5 cycles in 6, the SRAM read path, the
+cases 25 to 29 in the power review of release 1.1 (run r13), cases 30 to 33 in the review of
+release 1.2 (run r23) ahead of metal-only changes, and case 34 after release 1.3. The same
+checks found these parts sound: the bank rotation at a read-to-write distance of 5 over frame
+boundaries, the 8-entry receive FIFO at 100 MHz in and 120 MHz out, the sustained rate with lanes busy 5 cycles in 6, the SRAM read path, the
 1.5 mm crossings, the receive capture window, the pad counts per edge, and the static drop and
 current density at about 75 mA.
 
@@ -60,7 +60,8 @@ runs r05 to r08, which the row names.
        not the sums. Intensity and ratio come out wrong.
      - serious
      - Duration and both sums stop together in the first frame in which any of them would
-       leave its range, the pulse stays open to its end, and the record is flagged truncated.
+       leave its range, and the record is flagged truncated. Case 34 gives how such a pulse
+       ends.
      - saturate
    * - 5
      - A datapath reset while ``rx_clk`` is stopped returns the FIFO read side to 0 while the
@@ -150,8 +151,8 @@ runs r05 to r08, which the row names.
        longer cover the duration, and the truncated flag is lost before the record is made.
      - serious
      - Bit 34 of the state word is the stopped flag, and a pulse is open while its duration
-       is not 0. A stopped pulse holds duration and sums to its end, and the record carries
-       the flag.
+       is not 0. A stopped pulse holds duration and sums until it ends, and the record
+       carries the flag.
      - saturate
    * - 16
      - Background-subtracted counts are negative when a gate falls below its baseline, as
@@ -340,6 +341,16 @@ runs r05 to r08, which the row names.
        DEFs equal byte for byte, ``frozen`` passed 22 of 22 items with no cell added, removed,
        resized or moved and no net rerouted, and ``strmcmp`` found the GDS files equal (they
        differ only in 610 bytes of time stamps). Against r23's build the target fails.
+   * - 34
+     - A well whose background rises and stays opens a pulse that never ends. Once the sums
+       stop, the word is written back unchanged, and rs stays above th_off against the
+       baselines frozen at the pulse's start, so the well reports nothing more until a fresh
+       frame.
+     - serious
+     - From the frame after t is set, baselines and noise follow the residual as in a closed
+       well, and the pulse ends when rs falls to th_off or when neither baseline moves, with a
+       record flagged truncated. It ends at most 4,096 frames after t is set.
+     - background_step, which fails on the RTL of release 1.3, and the model's unit tests
 
 
 Mutants that no run at the ports can see

@@ -383,7 +383,12 @@ to zero is left to the classifier.
 
 From the frame after t is set, the baselines and the noise follow the residual as in a closed
 well, and the pulse ends when rs falls to th_off or when neither baseline moves. A well whose
-background rises and stays therefore takes up the new background and goes on detecting. With
+background rises and stays therefore takes up the new background and goes on detecting. The
+steps round toward minus infinity, so a settled baseline can stay up to 2\ :sup:`BASE_SHIFT` - 1
+eighths of a count below a constant sample. Where that remainder keeps rs above th_off of a
+small noise estimate (a rise of about one count on a quiet well), every later pulse of the well
+ends only once its sums have stopped and its baselines settled, with a record flagged
+truncated. With
 a constant sample, r0 and r1 each come at least 1 closer to the range 0 to 2\ :sup:`BASE_SHIFT` - 1
 in every frame until they lie in it, so the pulse ends at most 4,096 frames after the frame
 that sets t (9 frames after it in the example below).

@@ -29,21 +29,146 @@ class LaneTest(unittest.TestCase):
 
     def test_truncated_sum_stays_stopped(self):
         samples = [(511, 100), (511, 100), (511, 100), (0, 100), (0, 0)]
-        word, events = run_lane(pack_word(0, 0, 40, 0, 0, 0, 0), samples, Settings())
+        word = pack_word(0, 0, 40, 0, 0, 0, 0)
+        words = []
+        events = []
+        for x0, x1 in samples:
+            word, event = lane_update(word, x0, x1, Settings(), True, False)
+            words.append(unpack_word(word))
+            events.append(event)
 
         # third frame would take the early sum to 1533
+        self.assertEqual(words[2], dict(b0=0, b1=0, n=40, t=1, d=2, s0=1022, s1=200))
+
+        # the fourth frame moves the late baseline and the noise but not the sums
+        self.assertEqual(words[3], dict(b0=0, b1=12, n=63, t=1, d=2, s0=1022, s1=200))
         self.assertEqual(events[:4], [None] * 4)
         self.assertEqual(events[4], dict(dur=2, sum0=1022, sum1=200, trunc=1))
-        self.assertEqual(word, pack_word(0, 0, 38, 0, 0, 0, 0))
+        self.assertEqual(word, pack_word(0, 11, 61, 0, 0, 0, 0))
 
         rec = classify(4, 0, 2, 1022, 200, 1, Settings())
         self.assertEqual((rec.intensity, rec.ratio, rec.lifetime), (9776, 41, 19))
 
-    def test_stopped_word_is_held(self):
-        stopped = pack_word(0, 0, 40, 1, 2, 1022, 200)
-        word, events = run_lane(stopped, [(0, 100)], Settings())
-        self.assertEqual(word, stopped)
-        self.assertEqual(unpack_word(word), dict(b0=0, b1=0, n=40, t=1, d=2, s0=1022, s1=200))
+    def test_stopped_word_tracks_background(self):
+        # r0 = -80 steps by -2 and r1 = 800 by 12, and rs = 720 stays above th_off = 80
+        stopped = pack_word(800, 0, 40, 1, 2, 1022, 200)
+        word, event = lane_update(stopped, 90, 100, Settings(), True, False)
+        self.assertIsNone(event)
+        self.assertEqual(unpack_word(word), dict(b0=798, b1=12, n=61, t=1, d=2, s0=1022, s1=200))
+
+    def test_stopped_pulse_ends_on_threshold(self):
+        settings = Settings(base_shift=2, noise_shift=2)
+        word = pack_word(320, 200, 20, 1, 40, 1000, 300)
+        trace = []
+        for frame in range(1, 20):
+            fields = unpack_word(word)
+            word, event = lane_update(word, 60, 40, settings, True, False)
+            trace.append((fields, event))
+            if event is not None:
+                break
+
+        # both baselines still move in the frame that ends the pulse, so th_off ends it
+        fields, event = trace[-1]
+        self.assertEqual(len(trace), 3)
+        self.assertEqual(event, dict(dur=40, sum0=1000, sum1=300, trunc=1))
+        self.assertEqual((fields["b0"], fields["b1"], fields["n"]), (390, 252, 116))
+        self.assertEqual(((480 - 390) >> 2, (320 - 252) >> 2), (22, 17))
+        self.assertLessEqual(480 - 390 + 320 - 252, (116 * settings.k_off) >> 2)
+        self.assertEqual(unpack_word(word), dict(b0=412, b1=269, n=126, t=0, d=0, s0=0, s1=0))
+        for fields, event in trace[:-1]:
+            self.assertEqual((fields["t"], fields["d"], fields["s0"], fields["s1"], event), (1, 40, 1000, 300, None))
+
+    def test_stopped_pulse_ends_when_baselines_settle(self):
+        # noise decayed to 0, so th_off is 0 and only the settled baselines can end the pulse
+        settings = Settings(base_shift=6)
+        cases = [
+            (41, 25, True),     # r0 = r1 = 8
+            (47, 31, True),     # r0 = r1 = 56, rs = 112
+            (48, 25, False),    # r0 = 64 steps by 1
+            (40, 33, False),    # r1 = 64 steps by 1
+            (40, 24, True),     # rs = 0 ends on th_off
+            (41, 23, True),     # r1 = -8 steps by -1, but rs = 0 ends on th_off
+            (42, 23, False),    # r1 = -8 steps by -1 and rs = 8
+        ]
+        for x0, x1, ends in cases:
+            with self.subTest(x0=x0, x1=x1):
+                word, event = lane_update(pack_word(320, 192, 0, 1, 9, 700, 400), x0, x1, settings, True, False)
+                if ends:
+                    self.assertEqual(event, dict(dur=9, sum0=700, sum1=400, trunc=1))
+                    self.assertEqual(unpack_word(word)["d"], 0)
+                else:
+                    self.assertIsNone(event)
+                    self.assertEqual(unpack_word(word)["t"], 1)
+
+        # the same word without t counts the frame instead
+        word, event = lane_update(pack_word(320, 192, 0, 0, 9, 700, 400), 41, 25, settings, True, False)
+        self.assertIsNone(event)
+        self.assertEqual(unpack_word(word), dict(b0=320, b1=192, n=0, t=0, d=10, s0=701, s1=401))
+
+    def test_stopped_pulse_end_bound(self):
+        # with th_off held at 0 the slowest case is r0 falling from 4,088 by 1 a frame under BASE_SHIFT = 11
+        bound = 4096
+        longest = 0
+        for base_shift in range(16):
+            settings = Settings(base_shift=base_shift, k_off=0)
+            for b0, x0, x1 in [(0, 511, 0), (0, 511, 511), (4095, 0, 511), (2000, 511, 300), (8, 2, 511)]:
+                word = pack_word(b0, 0, 0, 1, 5, 100, 100)
+                for frame in range(1, bound + 1):
+                    word, event = lane_update(word, x0, x1, settings, True, False)
+                    if event is not None:
+                        break
+                with self.subTest(base_shift=base_shift, b0=b0, x0=x0, x1=x1):
+                    self.assertIsNotNone(event)
+                    longest = max(longest, frame)
+        self.assertEqual(longest, 2042)
+
+    def test_background_step_example(self):
+        settings = Settings.from_registers({0x10: 0x0044, 0x11: 0x0810, 0x12: 16, 0x13: 0})
+        self.assertEqual((settings.base_shift, settings.noise_shift, settings.k_on, settings.k_off), (4, 4, 16, 8))
+
+        def sample(frame):
+            if frame < 4:
+                return 20, 25
+            if 100 <= frame <= 102:
+                return 200, 125
+            return 50, 45
+
+        word, _ = lane_update(0, *sample(0), settings, True, True)
+        self.assertEqual(unpack_word(word), dict(b0=160, b1=200, n=16, t=0, d=0, s0=0, s1=0))
+        written = {}
+        events = {}
+        for frame in range(1, 110):
+            before = unpack_word(word)
+            x0, x1 = sample(frame)
+            word, event = lane_update(word, x0, x1, settings, True, False)
+            written[frame] = (before, unpack_word(word))
+            if event is not None:
+                events[frame] = event
+
+        # opening
+        before, after = written[4]
+        self.assertEqual(8 * 50 - before["b0"] + 8 * 45 - before["b1"], 400)
+        self.assertEqual((before["n"] * 16) >> 2, 52)
+        self.assertEqual(after, dict(b0=160, b1=200, n=13, t=0, d=1, s0=30, s1=20))
+        self.assertEqual(written[37][1], dict(b0=160, b1=200, n=13, t=0, d=34, s0=1020, s1=680))
+        self.assertEqual(written[38][1], dict(b0=160, b1=200, n=13, t=1, d=34, s0=1020, s1=680))
+
+        # tracking under the stopped sums
+        tracked = [written[frame][1] for frame in range(39, 47)]
+        self.assertEqual([w["b0"] for w in tracked], [175, 189, 202, 214, 225, 235, 245, 254])
+        self.assertEqual([w["b1"] for w in tracked], [210, 219, 227, 235, 242, 249, 255, 261])
+        self.assertEqual([w["n"] for w in tracked], [37, 58, 76, 91, 104, 115, 125, 133])
+        self.assertEqual({(w["t"], w["d"], w["s0"], w["s1"]) for w in tracked}, {(1, 34, 1020, 680)})
+
+        # end on th_off, 9 frames after the frame that set t
+        before, after = written[47]
+        self.assertEqual(8 * 50 - before["b0"] + 8 * 45 - before["b1"], 245)
+        self.assertEqual((before["n"] * 8) >> 2, 266)
+        self.assertEqual((after["t"], after["d"], after["s0"], after["s1"]), (0, 0, 0, 0))
+
+        # a pulse on the new background
+        self.assertEqual(events, {47: dict(dur=34, sum0=1020, sum1=680, trunc=1),
+                                  103: dict(dur=3, sum0=456, sum1=246, trunc=0)})
 
     def test_end_threshold_is_inclusive(self):
         # a quiet well whose noise has decayed to 0 has both thresholds at 0 and a residual of exactly 0
@@ -65,7 +190,9 @@ class LaneTest(unittest.TestCase):
         return events
 
     def test_duration_stops_at_127(self):
-        self.assertEqual(self.pulse_events(130), [(140, dict(dur=127, sum0=1016, sum1=889, trunc=1))])
+        # t is set in frame 138, and in frame 139, the pulse's last, r0 = 63 and r1 = 56 no longer
+        # step the baselines, so the pulse ends there with rs above th_off
+        self.assertEqual(self.pulse_events(130), [(139, dict(dur=127, sum0=1016, sum1=889, trunc=1))])
 
     def test_duration_limit_boundary(self):
         self.assertEqual(self.pulse_events(127), [(137, dict(dur=127, sum0=1016, sum1=889, trunc=0))])

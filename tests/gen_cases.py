@@ -20,6 +20,7 @@ FRAME_COUNT = 0x03
 FRAMING_ERRORS = 0x04
 FILTER = 0x10
 THRESHOLD = 0x11
+INIT_NOISE = 0x12
 HOLDOFF = 0x13
 WEIGHTS = 0x14
 RADIUS = 0x15
@@ -353,16 +354,31 @@ def random_pulses(rng, count, wells, first_frame, last_start, last_end):
     return pulses
 
 
+def decode_record(beats):
+    return dict(cls=beats[0] >> 12, trunc=(beats[0] >> 10) & 1, dur=beats[2], intensity=beats[3],
+                ratio=beats[4] >> 8, lifetime=beats[4] & 0xFF)
+
+
 def expect_record(scenario, well, **fields):
     matches = [beats for _, lane, beats in scenario.records if beats[1] == well]
     if not matches:
         raise SystemExit(f"{scenario.name}: no record for well {well}")
-    beats = matches[0]
-    decoded = dict(cls=beats[0] >> 12, trunc=(beats[0] >> 10) & 1, dur=beats[2], intensity=beats[3],
-                   ratio=beats[4] >> 8, lifetime=beats[4] & 0xFF)
+    decoded = decode_record(matches[0])
     for name, value in fields.items():
         if decoded[name] != value:
             raise SystemExit(f"{scenario.name}: well {well} {name} = {decoded[name]}, wanted {value}")
+
+
+# every record of one well, in order
+def expect_records(scenario, well, *wanted):
+    matches = [decode_record(beats) for _, lane, beats in scenario.records if beats[1] == well]
+    if len(matches) != len(wanted):
+        raise SystemExit(f"{scenario.name}: well {well} has {len(matches)} records, wanted {len(wanted)}")
+    for number, (decoded, fields) in enumerate(zip(matches, wanted)):
+        for name, value in fields.items():
+            if decoded[name] != value:
+                raise SystemExit(f"{scenario.name}: well {well} record {number} {name} = {decoded[name]}, "
+                                 f"wanted {value}")
 
 
 def workload():
@@ -415,6 +431,80 @@ def saturate():
     expect_record(s, negative_truncated, trunc=1)
     expect_record(s, single, dur=1, trunc=0)
     expect_record(s, early_zero, ratio=255, lifetime=255)
+    return s
+
+
+# record of a pulse that adds c0 and c1 counts a frame until its sums stop
+def stopped_record(c0, c1):
+    dur = 1023 // max(c0, c1)
+    return dict(dur=dur, trunc=1, intensity=16 * (c0 + c1), ratio=min(255, 256 * c1 // (c0 + c1)))
+
+
+def background_step():
+    rng = random.Random(10)
+    last_frame = 119
+    pulses = []
+    expected = {}
+
+    # one well in sixteen steps up and stays, its neighbours have none
+    for block in range(FRAME_BEATS * model.LANES // 16):
+        well = 16 * block + rng.randrange(2, 14)
+        neighbours = [well - 1, well + 1]
+        base0 = 40 + well % 7
+        base1 = 24 + well % 5
+
+        if block == 100:
+            # 20 and 25 counts, 50 and 45 from frame 4, and 200 and 125 in frames 100 to 102
+            pulses += [(well, 0, 4, 20 - base0, 25 - base1), (well, 4, last_frame - 3, 50 - base0, 45 - base1),
+                       (well, 100, 3, 150, 80)]
+            expected[well] = [dict(dur=34, trunc=1, intensity=16 * 1700 // 34, ratio=256 * 680 // 1700),
+                              dict(dur=3, trunc=0, intensity=16 * 702 // 3, ratio=256 * 246 // 702)]
+
+        elif block % 8 == 5:
+            # A rise of one count is below the baselines' step, so with the noise read at the start
+            # (4 to 7) rs stays above th_off and at most th_on, and only settled baselines end the
+            # pulse. The burst lasts to the frame that stops the sums. Where one gate rises by four
+            # counts instead, its baseline still moves after the other has settled.
+            rise0, rise1 = [(1, 1), (1, 4), (4, 1)][block // 8 % 3]
+            start = rng.randint(10, 13)
+            amp0 = rng.randint(60, 140)
+            amp1 = rng.randint(20, 100)
+            first = stopped_record(amp0 + rise0, amp1 + rise1)
+            pulses += [(well, start, last_frame + 1 - start, rise0, rise1), (well, start, first["dur"] + 1, amp0, amp1)]
+
+            # a second burst outlasts its stopped sums
+            later = rng.randint(60, 100)
+            again0 = rng.randint(60, 140)
+            again1 = rng.randint(20, 100)
+            pulses.append((well, later, 1023 // max(again0, again1) + 3, again0, again1))
+            expected[well] = [first, dict(trunc=1)]
+
+        else:
+            start = rng.randint(2, 9)
+            amp0 = rng.randint(30, 120)
+            amp1 = rng.randint(8, 80)
+            later = rng.randint(80, 114)
+            length = rng.randint(1, 3)
+            pulses += [(well, start, last_frame + 1 - start, amp0, amp1),
+                       (well, later, length, rng.randint(60, 150), rng.randint(20, 100))]
+            expected[well] = [stopped_record(amp0, amp1), dict(dur=length, trunc=0)]
+
+        for neighbour in neighbours:
+            length = rng.randint(1, 3)
+            pulses.append((neighbour, rng.randint(15, 114), length, rng.randint(15, 70), rng.randint(0, 50)))
+            expected[neighbour] = [dict(dur=length, trunc=0)]
+
+    s = Scenario("background_step", 0, pulses)
+    s.write(FILTER, 4 | (4 << 4))
+    s.write(THRESHOLD, 16 | (8 << 8))
+    s.write(INIT_NOISE, 16)
+    s.write(HOLDOFF, 0)
+    s.write(CONTROL, ENABLE)
+    s.frames(0, last_frame)
+    s.check_all()
+    s.check_rates()
+    for well, records in expected.items():
+        expect_records(s, well, *records)
     return s
 
 
@@ -811,8 +901,8 @@ def random_run():
     return s
 
 
-SCENARIOS = [workload, saturate, framing, enable, registers, overflow, reset_core, reset_datapath, reset_all,
-             random_run, test_mode]
+SCENARIOS = [workload, saturate, background_step, framing, enable, registers, overflow, reset_core, reset_datapath,
+             reset_all, random_run, test_mode]
 
 
 def main():
