@@ -164,6 +164,9 @@ $(BUILD)/stamps/droute.md5: $(BUILD)/5_1_grt.odb $(SDC) flow/config.tcl flow/ope
 $(BUILD)/stamps/eco.md5: $(BUILD)/5_2_route.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/extract.tcl \
     flow/route_layers.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/drv.tcl \
     flow/eco_check.tcl flow/clock_balance.tcl
+$(BUILD)/stamps/mend.md5: $(BUILD)/5_4_drv_route.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl \
+    flow/extract.tcl flow/route_layers.tcl flow/eco_extract.tcl flow/split_nets.py flow/route_mend.tcl flow/drv.tcl \
+    flow/eco_check.tcl
 $(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb $(SDC) flow/config.tcl flow/open.tcl flow/extract.tcl flow/finish.tcl \
     flow/routed_image.py
 $(BUILD)/stamps/gds.md5: $(BUILD)/6_final.def flow/config.tcl flow/gds.py
@@ -228,6 +231,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/droute.md5
 # cells ahead of the early parts of the tree, a reroute of the touched nets and a fresh extraction.
 # The later rounds correct what the earlier rounds' routing moved, and add nothing once settled.
 CLOCK_ROUNDS := 1 2 3
+MEND_ROUNDS := 1 2 3
 
 # the last repairs on the routed database, one mode and corner a session with the parasitics of its
 # wires, then one session that legalizes the new cells and reroutes the touched nets. The repairs
@@ -237,7 +241,7 @@ CLOCK_ROUNDS := 1 2 3
 # stage fails if any pin is left over one at the slow or typical corner in either mode
 ECO_SESSIONS := func_slow func_fast shift_slow shift_fast
 DRV_SESSIONS := func_slow func_typ shift_slow shift_typ
-$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
+$(BUILD)/5_4_drv_route.odb: $(BUILD)/stamps/eco.md5
 	input=5_2_route.odb; for round in $(CLOCK_ROUNDS); do \
 	    ECO_INPUT=$$input ECO_SPEF=5_3_clock_$${round}_input $(OPENROAD) flow/eco_extract.tcl \
 	    > $(BUILD)/logs/5_3_clock_$${round}_extract.log 2>&1 || exit 1; \
@@ -281,15 +285,30 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
 	    ECO_TOUCHED="$(foreach session,$(DRV_SESSIONS),5_4_drv_$(session)_touched.txt)" \
 	    $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_4_drv_route.log 2>&1 || exit 1; \
 	    else cp $(BUILD)/5_3_eco2_route.odb $(BUILD)/5_4_drv_route.odb; fi
-	$(call run,5_5_check_extract,ECO_INPUT=5_4_drv_route.odb ECO_SPEF=5_5_check $(OPENROAD) flow/eco_extract.tcl)
+
+# nets that the extraction finds split and gate pins that still break an antenna rule are routed
+# again, with a diode beside each such gate, then every pin's limits are checked once more
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/mend.md5
+	@rm -f $@
+	input=5_4_drv_route.odb; for round in $(MEND_ROUNDS); do \
+	    ECO_INPUT=$$input ECO_SPEF=5_5_mend_$${round}_input $(OPENROAD) flow/eco_extract.tcl \
+	    > $(BUILD)/logs/5_5_mend_$${round}_extract.log 2>&1 || exit 1; \
+	    python3 flow/split_nets.py $(BUILD)/5_5_mend_$${round}_input_typ.spef --list $(BUILD)/5_5_mend_$${round}_split.txt \
+	    > $(BUILD)/logs/5_5_mend_$${round}_split.log; test $$? -le 1 || exit 1; \
+	    ECO_INPUT=$$input ECO_OUTPUT=5_5_mend_$$round.odb MEND_SPLIT=$(BUILD)/5_5_mend_$${round}_split.txt MEND_ROUND=$$round \
+	    $(OPENROAD) flow/route_mend.tcl > $(BUILD)/logs/5_5_mend_$$round.log 2>&1 || exit 1; \
+	    cat $(BUILD)/reports/5_5_mend_$$round.txt; input=5_5_mend_$$round.odb; done; \
+	    cp $(BUILD)/$$input $(BUILD)/5_5_mend.odb
+	$(call run,5_5_check_extract,ECO_INPUT=5_5_mend.odb ECO_SPEF=5_5_check $(OPENROAD) flow/eco_extract.tcl)
+	python3 flow/split_nets.py $(BUILD)/5_5_check_typ.spef | tee $(BUILD)/logs/5_5_check_split.log
 	for session in $(DRV_SESSIONS); do \
-	    ECO_MODE=$${session%_*} ECO_CORNER=$${session#*_} ECO_INPUT=5_4_drv_route.odb ECO_SPEF=5_5_check \
+	    ECO_MODE=$${session%_*} ECO_CORNER=$${session#*_} ECO_INPUT=5_5_mend.odb ECO_SPEF=5_5_check \
 	    ECO_STAGE=5_5_check_$$session $(OPENROAD) flow/eco_check.tcl > $(BUILD)/logs/5_5_check_$$session.log 2>&1 \
 	    || { tail -25 $(BUILD)/logs/5_5_check_$$session.log; exit 1; }; done
-	! ECO_MODE=func ECO_CORNER=slow ECO_INPUT=5_4_drv_route.odb ECO_SPEF=5_5_check ECO_STAGE=5_5_check_broken ECO_BREAK=1 \
+	! ECO_MODE=func ECO_CORNER=slow ECO_INPUT=5_5_mend.odb ECO_SPEF=5_5_check ECO_STAGE=5_5_check_broken ECO_BREAK=1 \
 	    $(OPENROAD) flow/eco_check.tcl > $(BUILD)/logs/5_5_check_broken.log 2>&1
 	grep -q 'pins over their slew, capacitance or fanout limit' $(BUILD)/logs/5_5_check_broken.log
-	cp $(BUILD)/5_4_drv_route.odb $@
+	cp $(BUILD)/5_5_mend.odb $@
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 	@test -f $@
