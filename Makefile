@@ -29,7 +29,12 @@ endef
 .PHONY: ci bench lane-bench synth cells floorplan pdn place early floorplan-check clean-flow FORCE \
     cts route eco final gds views clock-check
 
-ci: bench lane-bench place early floorplan-check scan-sim xcheck
+ci: model-test bench lane-bench place early floorplan-check scan-sim xcheck
+
+# the reference model's unit tests
+.PHONY: model-test
+model-test:
+	python3 -m unittest model/test_quelea_model.py
 
 # the chip bench with coverage and mutants, from the project root
 bench:

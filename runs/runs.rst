@@ -241,3 +241,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 49,498 cells, 44.904 mW, 128 spare groups
+   * - :doc:`r29-release-1-4`
+     - the lane's tracking rule, the mend stage, whole sign-off and every own check, then ``--release``: SIGNOFF PASS, release 1.4; twin r29c from a clean checkout
+     - +0.967
+     - 0.00
+     - +0.0994 (func, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 49,858 cells, 45.223 mW

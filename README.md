@@ -8,67 +8,66 @@ noise in twelve 512x64 SRAMs, detects and accumulates fluorescence pulses in two
 programmable centroids, and sends it as a five-beat record on a 16-bit event bus. It is a flat
 IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
-![Routed chip](runs/img/r28-routed.png)
+![Routed chip](runs/img/r29-routed.png)
 
-Release 1.3 (commit 6080e0b) is **signed off** and is the base for metal-only changes: run
-r28, a whole `make signoff` from a clean checkout, printed `SIGNOFF PASS quelea: 29 passed`, and every own
-check of `make signoff` passed in the same run ([r28 record](runs/r28-release-1-3.rst)).
-`signoff run --release` on the same database printed `SIGNOFF PASS quelea: 30 passed`. A second whole
-run of the same commit from another clean checkout gave the same final database and GDS
-(Releases). Release 1.3 adds 128 groups of spare cells and holds every data pin to a 1.0 ns
-transition. Its function, outline, pads, macros and floorplan are release 1.2's. Every target
-of the base job is met apart from the clock network's power, 0.11% over its allowance
-(Metal-only base).
+Release 1.4 (commit 07f5742) is **signed off** and is the base for metal-only changes: run
+r29 printed `SIGNOFF PASS quelea: 29 passed`, and every own check of `make signoff` passed in
+the same run ([r29 record](runs/r29-release-1-4.rst)). `signoff run --release` on the same
+database printed `SIGNOFF PASS quelea: 30 passed`. A whole run of the same commit from a clean
+checkout gave the same final database and GDS (Releases). In release 1.4 a pulse whose sums
+have stopped follows the background again, so a well whose background rises and stays goes on
+detecting, and the flow mends nets that the extraction reads in parts and gates that the
+antenna repair left over the limit. Its outline, pads, macros and floorplan are release 1.3's,
+and its spare groups follow the same placement rule.
 
 ## Targets and results
 
-Every figure comes from run r28 unless another run is named.
+Every figure comes from run r29 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.950 ns at `u_bank1_3.read_data_q[11]` (sram read path); hold +0.1003 ns, worst of func and shift at every corner, routed and extracted | [r28](runs/r28-release-1-3.rst) |
-| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.14 ns, hold +0.41 ns at the pins, slow corner | [r28](runs/r28-release-1-3.rst) |
-| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.22 to 1.81 ns at the pins | [r28](runs/r28-release-1-3.rst) |
-| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.57 to 7.77 ns at the slow corner | [r28](runs/r28-release-1-3.rst) |
-| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.88 ns; 8 chains shift on the final netlist | [r28](runs/r28-release-1-3.rst) |
-| sustained rate | at least 32.5 kframes/s | 32.557 kframes/s on RTL and on the routed netlist | [r28](runs/r28-release-1-3.rst) |
-| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r28](runs/r28-release-1-3.rst) |
-| size | about 31,000 standard cells | 31,324 logic cells; 49,498 placed with scan, tree, repair, antenna and spare cells | [r28](runs/r28-release-1-3.rst) |
-| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 54.4% routed; die 2,956 um (8.738 mm2) | [r28](runs/r28-release-1-3.rst) |
-| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.230 / 0.136 / 0.118 ns spread, gated +0.024 / +0.020 / +0.021 ns (slow, typical, fast); srams 0.674 to 0.804 ns ahead at the slow corner | [r28](runs/r28-release-1-3.rst) |
-| data transition | at most 1.0 ns on every data pin in both modes | slowest 0.974 ns at the slow corner in both modes (`make transition-check`); sign-off judges the data of `clk` and `rx_clk` | [r28](runs/r28-release-1-3.rst) |
-| spare cells | complete groups within 150 um of every logic cell | 128 groups of 13 cells, 24,850 um2 (3.82% of the logic cells' area), farthest logic cell 145.8 um | [r28](runs/r28-release-1-3.rst) |
-| power | at least 20% under release 1.1's 67.51 mW | 44.904 mW (-33.5%), clock network 9.008 mW | [r28](runs/r28-release-1-3.rst) |
-| coverage | 90% of lines and branches | 100.0% lines, 99.2% branches | [r28](runs/r28-release-1-3.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r28](runs/r28-release-1-3.rst) |
-| static IR drop | 3% per rail | 0.25% (2.96 mV) at 44.904 mW | [r28](runs/r28-release-1-3.rst) |
-| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r28](runs/r28-release-1-3.rst) |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.967 ns at `u_bank1_2.read_data_q[49]` (sram read path); hold +0.0994 ns, worst of func and shift at every corner, routed and extracted | [r29](runs/r29-release-1-4.rst) |
+| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +1.62 ns, hold +0.44 ns at the pins, slow corner | [r29](runs/r29-release-1-4.rst) |
+| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.21 to 2.05 ns at the pins | [r29](runs/r29-release-1-4.rst) |
+| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.46 to 7.57 ns at the slow corner | [r29](runs/r29-release-1-4.rst) |
+| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.72 ns; 8 chains shift on the final netlist | [r29](runs/r29-release-1-4.rst) |
+| sustained rate | at least 32.5 kframes/s (a beat in every 100 MHz `rx_clk` cycle) | every beat of gapless frames at 100 MHz taken, with no receive overflow and no dropped event, on RTL and on the routed netlist; that is 32,552 frames/s | [r29](runs/r29-release-1-4.rst) |
+| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r29](runs/r29-release-1-4.rst) |
+| size | about 31,000 standard cells | 31,505 logic cells; 49,858 placed with scan, tree, repair, antenna and spare cells | [r29](runs/r29-release-1-4.rst) |
+| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 54.4% routed; die 2,956 um (8.738 mm2) | [r29](runs/r29-release-1-4.rst) |
+| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.219 / 0.167 / 0.141 ns spread, gated +0.001 / +0.016 / +0.023 ns (slow, typical, fast); srams 0.667 to 0.798 ns ahead at the slow corner | [r29](runs/r29-release-1-4.rst) |
+| data transition | at most 1.0 ns on every data pin in both modes | slowest 0.998 ns at the slow corner in both modes (`make transition-check`); sign-off judges the data of `clk` and `rx_clk` | [r29](runs/r29-release-1-4.rst) |
+| spare cells | complete groups within 150 um of every logic cell | 123 groups of 13 cells, 23,879 um2 (3.66% of the logic cells' area), farthest logic cell 145.8 um | [r29](runs/r29-release-1-4.rst) |
+| power | at least 20% under release 1.1's 67.51 mW | 45.223 mW (-33.0%), clock network 9.202 mW | [r29](runs/r29-release-1-4.rst) |
+| coverage | 90% of lines and branches | 100.0% lines, 99.1% branches | [r29](runs/r29-release-1-4.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r29](runs/r29-release-1-4.rst) |
+| static IR drop | 3% per rail | 0.22% (2.68 mV) at 45.223 mW | [r29](runs/r29-release-1-4.rst) |
+| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r29](runs/r29-release-1-4.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
 [signoff/pending](signoff/pending). Each mode's worst slack is given as sign-off reports it:
-func +0.950 ns (above), shift +18.88 ns at `ev_data[1]` (r28).
+func +0.967 ns (above), shift +18.72 ns at `ev_data[0]` (r29).
 
-## Metal-only base (release 1.3)
+## Release 1.4 against release 1.3
 
-Release 1.3 prepares the chip for fixes in metal only. Against release 1.2 (run r23) it adds
-spare cells, holds every data pin to a 1.0 ns transition from placement on, and keeps lane 1's
-base-step logic in the band by holding the channels to 30% density during global placement.
-Release 1.3's database comes back from its commit (Releases).
+Release 1.4 changes the lane's arithmetic for a pulse whose sums have stopped (commit 8620faa)
+and adds the mend stage to the flow. The figures of its run r29 against release 1.3's run r28:
 
-| figure | r23 (release 1.2) | r28 (release 1.3) | target |
+| figure | r28 (release 1.3) | r29 (release 1.4) | target |
 |---|---|---|---|
-| `power_mw` | 45.096 mW | 44.904 mW (-0.43%) | at most 2% above r23: met |
-| `clock_power_mw` | 8.822 mW | 9.008 mW (+2.11%) | at most 2% above r23 (8.998 mW): not met, 0.010 mW over (r28 record) |
-| worst setup, func, slow | +0.655 ns | +0.950 ns | at least +0.42 ns: met |
-| worst hold | +0.1003 ns | +0.1003 ns (func, fast); shift +0.1079 ns | at least +0.08 ns: met |
-| spare cells | none | 128 groups, 1,664 cells, 24,850 um2, 3.82% of the logic cells' area | every logic cell within 150 um of a complete group: met (145.8 um) |
-| tie cells | 3,336 | 3,913 (3,278 for logic pins only, 581 for spare pins only, 54 for both) | only the spares' additions: met |
-| slowest data edge, slow corner | 2.008 ns (r23's database under the new limit, r25) | 0.974 ns (`make transition-check`, both modes) | at most 1.0 ns: met |
-| base-step registers, loss from global route to sign-off | 0.8 to 2.0 ns (r22) | none (each gained 0.16 to 0.31 ns) | at most 0.3 ns: met |
-| ECO buffers beside weak drivers | 10 | 0 | none on the base-step paths: met |
-| clock plan, slow: spread / srams ahead / gated | 0.278 ns / 0.692 to 0.797 ns / -0.022 ns | 0.230 ns / 0.674 to 0.804 ns / +0.024 ns | 0.35 ns / 0.55 to 0.85 ns / 0.10 ns |
-| sustained rate, write-back | 32.557 kframes/s, 6 cycles | 32.557 kframes/s, 6 cycles | 32.5 kframes/s, 7 cycles |
-| IR drop, DRC, LVS | 0.25%, 0, clean | 0.25%, 0, clean | as in r23 |
+| sign-off and own checks | SIGNOFF PASS 29, every own check | SIGNOFF PASS 29, every own check | the same: met |
+| worst setup, func, slow | +0.950 ns | +0.967 ns | at least +0.42 ns: met |
+| worst hold | +0.1003 ns (func, fast); shift +0.1079 ns | +0.0994 ns (func, fast, `u_classifier.g_fields[12].fields_q[1]`); shift +0.1003 ns | at least +0.08 ns: met |
+| `power_mw` | 44.904 mW | 45.223 mW (+0.71%) | |
+| `clock_power_mw` | 9.008 mW | 9.202 mW (+2.16%) | |
+| logic cells, placed cells | 31,324, 49,498 | 31,505, 49,858 | |
+| receive bus setup at the pins, slow | +3.14 ns | +1.62 ns (two hold cells on `rx_data[5]`) | met, positive |
+| spare cells | 128 groups, 24,850 um2 (3.82%), farthest 145.8 um | 123 groups, 23,879 um2 (3.66%), farthest 145.8 um | every logic cell within 150 um of a complete group |
+| tie cells | 3,913 | 3,881 (609 serve spare pins), farthest pin 59.5 um (reach 60 um) | |
+| slowest data edge, slow corner | 0.974 ns | 0.998 ns | at most 1.0 ns: met |
+| clock plan, slow: spread / srams ahead / gated | 0.230 ns / 0.674 to 0.804 ns / +0.024 ns | 0.219 ns / 0.667 to 0.798 ns / +0.001 ns | 0.35 ns / 0.5 to 0.9 ns / 0.10 ns |
+| sustained rate, write-back | every beat of gapless frames, 6 cycles | every beat of gapless frames, 6 cycles | a beat every `rx_clk` cycle, 7 cycles |
+| IR drop, DRC, LVS | 0.25%, 0, clean | 0.22%, 0, clean | 3%, none, clean |
 
 ## Power recovery
 
@@ -104,11 +103,15 @@ clock gates beside their own trees. The placement estimate cannot hold a spread 
 because the groups' trees extract up to 0.3 ns off it (r19, r20), so the ECO stage balances the
 routed tree again on its extracted parasitics, with delay cells ahead of early branches and
 the srams, before its timing repairs (runs r20 to r22). The ECO then repairs setup and hold
-twice, the second time on the extraction of the first round's routed cells (r22, r23).
+twice, the second time on the extraction of the first round's routed cells (r22, r23). A mend
+stage follows (r29). It extracts the routed database, routes again every net that the
+extraction reads in parts, moving a cell of its smallest part, and gives every gate that the
+antenna loop left over the limit a diode under its own Metal2. The check stage then fails on
+any net still read in parts.
 
 ## Spare cells
 
-Release 1.3 carries 128 complete groups of spare cells (1,664 cells, 24,850 um2, 3.82% of the
+Release 1.4 carries 123 complete groups of spare cells (1,599 cells, 23,879 um2, 3.66% of the
 logic cells' area), so that a logic fix found after the masks are made can go in as a change of
 the metal layers and vias only. A group holds two each of `sg13g2_nand2_1`, `sg13g2_nor2_1` and
 `sg13g2_inv_1`, and one each of `sg13g2_xnor2_1`, `sg13g2_mux2_1`, `sg13g2_a21oi_1`,
@@ -118,7 +121,7 @@ logic lies, in the band, the gap, the channels and the edge strips, and every lo
 core lies within 150 um of a complete group's centre. The specification's Spare cells section
 gives the mix, its reasons and the placement rule.
 
-![Spare groups](runs/img/r28-spares.png)
+![Spare groups](runs/img/r29-spares.png)
 
 Every spare input is tied through the shared tie cells (the flip-flop's `RESET_B` high, every
 other input low) and every output is open. The gates carry `dont_touch`; the flip-flops stay
@@ -126,34 +129,35 @@ free for the clock tree builder. `make spare-check` judges the final database an
 `make signoff`. The views hold the list of spares (`quelea_chip_spares.txt`: instance, cell,
 place, group), generated by `flow/spare_list.py`.
 
-A metal-only change on release 1.3 starts from its final database, which a rebuild of commit
-6080e0b gives again exactly (Releases). It takes the nearest complete group, moves the inputs it
+A metal-only change on release 1.4 starts from its final database, which a rebuild of commit
+07f5742 gives again exactly (Releases). It takes the nearest complete group, moves the inputs it
 needs from their tie net to the logic and connects the output, leaving every cell where it is.
 An added register takes its clock from the nearest leaf net of its domain and joins a chain
 between two neighbours by `SCD` and `Q`. Sign-off's `frozen` check, with `base_layers` kept
-against release 1.3's final database, then shows that only metal and vias changed.
+against release 1.4's final database, then shows that only metal and vias changed.
 
 ## Releases
 
-Release 1.3 is commit 6080e0b, the base for metal-only changes. Its views, the spare-cell list
-among them, are built by `make views` and listed in the integration guide's Hand-off views.
-The run behind it is r28, a whole `make signoff THREADS=7 SIGNOFF_FLAGS=--record` from a clean
-checkout with an empty build folder: SIGNOFF PASS and every own check passed. `signoff run --release` on the same
-database, in a folder of its own: SIGNOFF PASS, 30 passed, with the run's figures within 2% of
-`runs/signoff.csv`, which holds r28's record. Run r28b built the same commit from another
-clean checkout with an empty build folder (`make gds THREADS=7`), and `make base-compare
-BASE_BUILD=...` found the two final databases and GDS files equal: sign-off's `frozen` check
-with netlist, placement, base layers and every metal and via layer kept passed, and `strmcmp`
-found no difference (r28 record). The database therefore comes back from its commit, with
-the same thread count (`THREADS=7`), for the `frozen` check of the change that follows. The
-outline, pads, macros and floorplan are release 1.1's, and the RTL is that of 09f861f.
+Release 1.4 is commit 07f5742, the base for metal-only changes. Its views, the spare-cell list
+among them, are built by `make views` and listed in the integration guide's Hand-off views. Run
+r29 gave its database and judged it with `make signoff THREADS=7 SIGNOFF_FLAGS=--record`:
+SIGNOFF PASS and every own check passed. `signoff run --release` on the same database, in a
+folder of its own: SIGNOFF PASS, 30 passed, with the run's figures within 2% of the
+`runs/signoff.csv` of the release commit (r28's record; r29's record is committed after it).
+Run r29c built the commit from a clean checkout with an empty build folder (`make gds
+THREADS=7`), and `make base-compare BASE_BUILD=...` found its final database and GDS equal to
+r29's (r29 record). The database therefore comes back from its commit, with the same thread
+count, for the `frozen` check of the change that follows. No ECO script or patch was written
+for release 1.4's logic change: it went in through a whole run.
 
-Release 1.2 is commit 2201ec2 (run r23, SIGNOFF PASS and every own check; `--release` SIGNOFF
-PASS, 30 passed). Release 1.1 is commit 9ba32fa (run r12; `--release` SIGNOFF PASS, 30
-passed). Each is rebuilt from its own commit, whose flow differs from main's: `git checkout
-2201ec2` (or 9ba32fa) in a fresh clone, then `make signoff THREADS=12` (release 1.2, as in
-r23) or `make signoff THREADS=8` (release 1.1, as in r12) with an empty build folder. Run r13
-rebuilt release 1.1 this way and matched r12 to the last digit.
+Release 1.3 is commit 6080e0b (run r28, SIGNOFF PASS and every own check; `--release` SIGNOFF
+PASS, 30 passed), release 1.2 is commit 2201ec2 (run r23; `--release` SIGNOFF PASS, 30 passed)
+and release 1.1 is commit 9ba32fa (run r12; `--release` SIGNOFF PASS, 30 passed). Each is
+rebuilt from its own commit, whose flow differs from main's: `git checkout 6080e0b` (or 2201ec2,
+9ba32fa) in a fresh clone, then `make signoff` with an empty build folder and the thread count
+of its run, `THREADS=7` for release 1.3 (as in r28), `THREADS=12` for release 1.2 (r23) and
+`THREADS=8` for release 1.1 (r12). Run r28b rebuilt release 1.3 this way and gave r28's
+database byte for byte, and run r13 rebuilt release 1.1 and matched r12 to the last digit.
 
 ## Known limits
 
@@ -161,11 +165,15 @@ rebuilt release 1.1 this way and matched r12 to the last digit.
   see them.
 - Timing and extraction leave out the metal fill, which is added to the GDS after extraction.
 - Simultaneous switching on the east edge's single I/O supply pair has not been analysed.
-- Lane 1's write buses start below the band, in the column gap between its S1 banks, and eight
-  nets of each cross the band's midline (bus plan).
 - The equivalence check rests 13 of about 19,900 compare points on random simulation, not a
   proof.
-- The spare cells take 3.82% of the logic cells' area, above the usual 1 to 3%, because the
+- A baseline settles up to 2^`BASE_SHIFT` - 1 eighths of a count below a constant sample, so on
+  a quiet well whose noise estimate is small a lasting rise of about one count keeps rs above
+  the end threshold, and every later pulse of that well ends only once its sums stop and its
+  baselines settle, flagged truncated (specification, State word and lane arithmetic).
+- The chip bench holds 12 runs, the most that sign-off takes, so a new scenario must join an
+  existing run.
+- The spare cells take 3.66% of the logic cells' area, above the usual 1 to 3%, because the
   receive capture and event output registers line the core's west, south and east edges and
   the 150 um reach covers them too.
 - Sign-off judges the 1.0 ns transition limit on the data of `clk` and `rx_clk` only. The SPI
@@ -173,15 +181,21 @@ rebuilt release 1.1 this way and matched r12 to the last digit.
   to it by the flow and judged by `make transition-check`, not by sign-off, because a limit on
   the whole design also reaches the output ports, which sign-off judges at the bond pads' pins
   and cannot exempt (r25).
-- The clock network takes 9.008 mW in release 1.3, 2.11% above release 1.2's 8.822 mW against
-  the 2% allowed: the tree's routed wire grew from 290 to 295 mm with the new placement (r28
-  record). One attempt was made.
+- The clock network takes 9.202 mW in release 1.4, 9.027 mW of it in the tree's buffers and
+  delay cells (`make power-groups`), against 9.008 mW in release 1.3 and 8.822 mW in release
+  1.2. Release 1.3 missed its allowance of 2% over release 1.2 by 0.010 mW (r28 record), and no
+  attempt to lower it has been made since.
+- The receive bus keeps 1.62 ns of setup at the pins at the slow corner, against 3.14 ns in
+  release 1.3, because the hold repair put two delay cells on `rx_data[5]`.
 - A release's database comes back exactly from its commit with the thread count of its run
-  (`THREADS=7` for release 1.3); other thread counts were not tried.
-- The clock latency of `clk` is about 3.2 ns at the slow corner, since the tree stage's
+  (`THREADS=7` for releases 1.3 and 1.4); other thread counts were not tried.
+- The clock latency of `clk` is about 3.1 ns at the slow corner, since the tree stage's
   matching and the routed balancing add delay cells rather than remove them.
 - `repair_timing -recover_power` is not used: after the tree it broke the flow's slew margin on
   285 nets, and `repair_design` then added 433 buffers (design review, case 28).
+- The mend stage moves a cell of a split net and shifts the neighbours of a new diode by up to
+  a few microns; in r29 it moved a spare `xnor2` 11 um within its group and three cells beside
+  the diode.
 
 ## Tools
 
@@ -192,7 +206,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform's LEF an
 
 ## Use
 
-The test command is `make ci`. It runs the testbench with coverage and mutants through
+The test command is `make ci`. It runs the reference model's unit tests, the testbench with coverage and mutants through
 `signoff`, the lane bench, the flow from RTL through placement, `signoff run --early` on the
 placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 
@@ -202,7 +216,7 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make cells` | the lane, a bank and a queue synthesized alone, totals for 1 to 3 lanes |
 | `make floorplan pdn place` | pads, macros, power grid and placement, `build/flow/3_place.odb` |
 | `make cts route` | clock trees with hold repair in func and shift, global and detailed routing |
-| `make eco final gds views` | the ECO stage on the routed database (three rounds of clock balancing, then timing repairs and the design-rule check), fill, GDS and hand-off views in `build/flow/views` |
+| `make eco final gds views` | the ECO stage on the routed database (three rounds of clock balancing, then timing repairs, the mend of split nets and antennas, and the design-rule check), fill, GDS and hand-off views in `build/flow/views` |
 | `make signoff` | the whole `signoff run` on the final database, then every own check: scan shift, four-state reset, clock trees, floorplan, current density, pad list, TM2.bR, the netlist bench, tie cells, spare cells, data transitions and the power split. Each runs whatever the others give, and the target fails at the end if any failed; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make power-groups` | sign-off's power of the final database split by group (srams, clock network, registers, logic, repair buffers, pads) and cells by kind, from the files of the last `make signoff` |
 | `make tie-check` | every tie net within 8 loads and 60 um on the final database (`TIE_DB` names another) |
@@ -216,6 +230,7 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make netlist-bench` | the sustained workload on RTL and on the routed netlist, with the write-back latency of every SRAM |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make lane-bench` | the lane and its banks with the kit's SRAM model |
+| `make model-test` | the reference model's unit tests; `python3 tests/gen_cases.py` writes the scenario files of `tests/cases` from the model |
 
 `BUILD` and `THREADS` choose the build folder (default `build/flow`) and the thread count
 (default 8). A stage is redone when the content of one of its inputs changes. A long run is
@@ -245,4 +260,7 @@ registers across the band. One RTL change followed the power review of release 1
 `make hold-activity`): commit 09f861f puts a clock gate on each entry of the two event queues
 and on the register file's settings and counters, whose registers held their value in nearly
 every cycle of the sign-off workload. Each gate is enabled by the load condition that the RTL
-already had, and the locked testbench passes unchanged.
+already had, and the locked testbench passes unchanged. Commit 8620faa changes the lane's rule
+for a pulse whose sums have stopped: its baselines and noise follow the background again, so a
+well whose background rises and stays goes on detecting (design review, case 34). The
+testbench run `background_step` fails on the RTL before it.
