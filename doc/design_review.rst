@@ -7,7 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own hazards.
 below failed on the plan, and the plan was changed as stated. Cases 15 to 18 were found when
 the changed plan was checked again, cases 19 to 23 in the layout and sign-off of run r08, and
 cases 25 to 29 in the power review of release 1.1 (run r13), cases 30 to 33 in the review of
-release 1.2 (run r23) ahead of metal-only changes, and case 34 after release 1.3. The same
+release 1.2 (run r23) ahead of metal-only changes, case 34 after release 1.3, and cases 35 and
+36 after release 1.4. The same
 checks found these parts sound: the bank rotation at a read-to-write distance of 5 over frame
 boundaries, the 8-entry receive FIFO at 100 MHz in and 120 MHz out, the sustained rate with lanes busy 5 cycles in 6, the SRAM read path, the
 1.5 mm crossings, the receive capture window, the pad counts per edge, and the static drop and
@@ -351,6 +352,31 @@ runs r05 to r08, which the row names.
        well, and the pulse ends when rs falls to th_off or when neither baseline moves, with a
        record flagged truncated. It ends at most 4,096 frames after t is set.
      - background_step, which fails on the RTL of release 1.3, and the model's unit tests
+   * - 35
+     - A quiet well whose noise estimate has decayed to 0 and whose background rises by 1 to 4
+       counts opens a pulse at th_on = 0, which runs to d = 127 and ends once both baseline
+       steps are 0. Rounding toward minus infinity leaves the baselines up to
+       2\ :sup:`BASE_SHIFT` - 1 eighths below the sample, so rs > th_on = 0 opens a pulse again
+       in the next frame, every 129 frames, and each real pulse of the well is merged into one
+       of these truncated records.
+     - serious
+     - The end of a pulse with t = 1 writes the baselines from the sample, as a fresh frame
+       does, so the well holds the new background exactly and reports later pulses as a well
+       without the rise.
+     - background_step, whose wells with a rise of 1 to 4 counts fail on the RTL of release
+       1.4, and the model's unit tests
+   * - 36
+     - A closed well takes up a rise only by baseline steps, which leave up to
+       2\ :sup:`BASE_SHIFT` - 1 eighths in each gate's residual. A rise that comes while th_on
+       is at or above that remainder (for example within the ``HOLDOFF`` frames, while the
+       noise estimate from ``INIT_NOISE`` decays) stays in the residual, so the well's later
+       pulses carry it in their sums, or its next pulse stays open until the sums stop.
+     - moderate
+     - None in this release. Any change of the closed well's baseline step changes records of
+       the workload scenario, whose expected records the testbench holds fixed. The
+       specification states the case, and with every setting at its reset value the model
+       takes up every rise that comes 36 or more frames after the fresh frame.
+     - none; the model sweep in the specification (State word and lane arithmetic)
 
 
 Mutants that no run at the ports can see

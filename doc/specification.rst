@@ -355,9 +355,13 @@ in the word read, before this frame's update.
      - otherwise
      - b0u, b1u, nu, and t, d, s0, s1 stay 0
      - none
-   * - open (d > 0)
-     - rs <= th_off, or t = 1 and both r0 >> ``BASE_SHIFT`` and r1 >> ``BASE_SHIFT`` are 0
+   * - open, t = 0
+     - rs <= th_off
      - b0u, b1u, nu, and t, d, s0, s1 cleared
+     - d, s0, s1, t as read
+   * - open, t = 1
+     - rs <= th_off, or both r0 >> ``BASE_SHIFT`` and r1 >> ``BASE_SHIFT`` are 0
+     - b0 = 8 x0, b1 = 8 x1, nu, and t, d, s0, s1 cleared
      - d, s0, s1, t as read
    * - open, t = 1
      - otherwise
@@ -382,16 +386,24 @@ are signed, because within a dim pulse one gate can fall below its baseline. The
 to zero is left to the classifier.
 
 From the frame after t is set, the baselines and the noise follow the residual as in a closed
-well, and the pulse ends when rs falls to th_off or when neither baseline moves. A well whose
-background rises and stays therefore takes up the new background and goes on detecting. The
-steps round toward minus infinity, so a settled baseline can stay up to 2\ :sup:`BASE_SHIFT` - 1
-eighths of a count below a constant sample. Where that remainder keeps rs above th_off of a
-small noise estimate (a rise of about one count on a quiet well), every later pulse of the well
-ends only once its sums have stopped and its baselines settled, with a record flagged
-truncated. With
-a constant sample, r0 and r1 each come at least 1 closer to the range 0 to 2\ :sup:`BASE_SHIFT` - 1
-in every frame until they lie in it, so the pulse ends at most 4,096 frames after the frame
-that sets t (9 frames after it in the example below).
+well, and the pulse ends when rs falls to th_off or when neither baseline moves. Its end writes
+the baselines from the sample, as a fresh frame does, because steps that round toward minus
+infinity can settle a baseline up to 2\ :sup:`BASE_SHIFT` - 1 eighths of a count below a
+constant sample. A well whose background rises and stays therefore holds the new background
+exactly once that pulse ends, and reports its later pulses as a well without the rise does.
+With a constant sample, r0 and r1 each come at least 1 closer to the range 0 to
+2\ :sup:`BASE_SHIFT` - 1 in every frame until they lie in it, so the pulse ends at most 4,096
+frames after the frame that sets t (9 frames after it in the example below).
+
+A closed well takes up a rise only through its baseline steps, which leave up to
+2\ :sup:`BASE_SHIFT` - 1 eighths in the residual of each gate. That remainder stays while th_on
+is at or above rs, which happens when the rise comes while the noise estimate is still high, for
+instance within the ``HOLDOFF`` frames after the fresh frame. Such a well then reports each
+later pulse with the remainder in its sums, or, where the remainder also lies above th_off,
+holds its next pulse open until the sums stop, and the end of that truncated pulse loads the
+new background. With every setting at its reset value, the model takes up every rise of a
+constant well (0 to 40 counts in the early gate, 0 to 39 in steps of 3 in the late gate) that
+comes 36 or more frames after the fresh frame (``python3 tests/rise_sweep.py``).
 
 .. list-table:: Background step under one well (``FILTER`` = 0x0044, ``THRESHOLD`` = 0x0810, ``INIT_NOISE`` = 16, ``HOLDOFF`` = 0)
    :header-rows: 1
@@ -417,10 +429,10 @@ that sets t (9 frames after it in the example below).
      - b0 = 175 ... 254, b1 = 210 ... 261, n = 37 ... 133, rs stays above th_off
    * - 47
      - 50, 45
-     - rs = 245 <= th_off = 266, event d = 34, s0 = 1,020, s1 = 680, t = 1
+     - rs = 245 <= th_off = 266, event d = 34, s0 = 1,020, s1 = 680, t = 1, b0 = 400, b1 = 360
    * - 100 to 102
      - 200, 125
-     - a pulse on the new background, event at frame 103 with d = 3, s0 = 456, s1 = 246, t = 0
+     - a pulse on the new background, event at frame 103 with d = 3, s0 = 450, s1 = 240, t = 0
 
 An event carries the well index 2j + l, d, s0, s1 and t (43 bits). It is valid at E5 and is
 pushed into the lane's queue in the same cycle.

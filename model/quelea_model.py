@@ -127,9 +127,12 @@ def lane_update(word, x0, x1, s, detect, fresh):
             return pack_word(b0, b1, n, 0, 1, c0, c1), None
         return pack_word(b0_update, b1_update, n_update, 0, 0, 0, 0), None
 
-    # a truncated pulse follows the background and ends once the baselines settle
+    # a truncated pulse follows the background and ends once the baselines settle; its end
+    # loads the baselines from the sample, since a settled step can leave them short of it
     if rs <= threshold_off or (t and step0 == 0 and step1 == 0):
         event = dict(dur=d, sum0=s0, sum1=s1, trunc=t)
+        if t:
+            return pack_word(x0 << 3, x1 << 3, n_update, 0, 0, 0, 0), event
         return pack_word(b0_update, b1_update, n_update, 0, 0, 0, 0), event
 
     if t:

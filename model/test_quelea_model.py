@@ -44,7 +44,9 @@ class LaneTest(unittest.TestCase):
         self.assertEqual(words[3], dict(b0=0, b1=12, n=63, t=1, d=2, s0=1022, s1=200))
         self.assertEqual(events[:4], [None] * 4)
         self.assertEqual(events[4], dict(dur=2, sum0=1022, sum1=200, trunc=1))
-        self.assertEqual(word, pack_word(0, 11, 61, 0, 0, 0, 0))
+
+        # the end loads the baselines from the sample rather than stepping b1 to 11
+        self.assertEqual(word, pack_word(0, 0, 61, 0, 0, 0, 0))
 
         rec = classify(4, 0, 2, 1022, 200, 1, Settings())
         self.assertEqual((rec.intensity, rec.ratio, rec.lifetime), (9776, 41, 19))
@@ -74,7 +76,7 @@ class LaneTest(unittest.TestCase):
         self.assertEqual((fields["b0"], fields["b1"], fields["n"]), (390, 252, 116))
         self.assertEqual(((480 - 390) >> 2, (320 - 252) >> 2), (22, 17))
         self.assertLessEqual(480 - 390 + 320 - 252, (116 * settings.k_off) >> 2)
-        self.assertEqual(unpack_word(word), dict(b0=412, b1=269, n=126, t=0, d=0, s0=0, s1=0))
+        self.assertEqual(unpack_word(word), dict(b0=480, b1=320, n=126, t=0, d=0, s0=0, s1=0))
         for fields, event in trace[:-1]:
             self.assertEqual((fields["t"], fields["d"], fields["s0"], fields["s1"], event), (1, 40, 1000, 300, None))
 
@@ -94,8 +96,9 @@ class LaneTest(unittest.TestCase):
             with self.subTest(x0=x0, x1=x1):
                 word, event = lane_update(pack_word(320, 192, 0, 1, 9, 700, 400), x0, x1, settings, True, False)
                 if ends:
+                    fields = unpack_word(word)
                     self.assertEqual(event, dict(dur=9, sum0=700, sum1=400, trunc=1))
-                    self.assertEqual(unpack_word(word)["d"], 0)
+                    self.assertEqual((fields["b0"], fields["b1"], fields["d"]), (8 * x0, 8 * x1, 0))
                 else:
                     self.assertIsNone(event)
                     self.assertEqual(unpack_word(word)["t"], 1)
@@ -104,6 +107,33 @@ class LaneTest(unittest.TestCase):
         word, event = lane_update(pack_word(320, 192, 0, 0, 9, 700, 400), 41, 25, settings, True, False)
         self.assertIsNone(event)
         self.assertEqual(unpack_word(word), dict(b0=320, b1=192, n=0, t=0, d=10, s0=701, s1=401))
+
+    def test_end_loads_sample_only_when_truncated(self):
+        # r0 = -80 and r1 = -40 step by -2 and -1, and rs = -120 ends both words on th_off
+        for t, b0, b1 in [(1, 240, 160), (0, 318, 199)]:
+            with self.subTest(t=t):
+                word, event = lane_update(pack_word(320, 200, 40, t, 3, 30, 20), 30, 20, Settings(), True, False)
+                self.assertEqual(event, dict(dur=3, sum0=30, sum1=20, trunc=t))
+                self.assertEqual(unpack_word(word), dict(b0=b0, b1=b1, n=42, t=0, d=0, s0=0, s1=0))
+
+    def test_small_rise_on_quiet_well(self):
+        # A rise under 8 counts leaves both steps at 0 with BASE_SHIFT = 6. The pulse opens in frame 1,
+        # d reaches 127 in frame 127, frame 128 sets t, and frame 129 ends it on settled baselines.
+        for rise0, rise1 in [(1, 0), (0, 1), (1, 1), (4, 4)]:
+            with self.subTest(rise0=rise0, rise1=rise1):
+                x0 = 40 + rise0
+                x1 = 24 + rise1
+                word = pack_word(320, 192, 0, 0, 0, 0, 0)
+                events = []
+                for frame in range(1, 400):
+                    word, event = lane_update(word, x0, x1, Settings(), True, False)
+                    if event is not None:
+                        events.append((frame, event, unpack_word(word)))
+                self.assertEqual(len(events), 1)
+                frame, event, after = events[0]
+                self.assertEqual((frame, event), (129, dict(dur=127, sum0=127 * rise0, sum1=127 * rise1, trunc=1)))
+                self.assertEqual((after["b0"], after["b1"], after["d"]), (8 * x0, 8 * x1, 0))
+                self.assertEqual((unpack_word(word)["b0"], unpack_word(word)["b1"]), (8 * x0, 8 * x1))
 
     def test_stopped_pulse_end_bound(self):
         # with th_off held at 0 the slowest case is r0 falling from 4,088 by 1 a frame under BASE_SHIFT = 11
@@ -164,11 +194,11 @@ class LaneTest(unittest.TestCase):
         before, after = written[47]
         self.assertEqual(8 * 50 - before["b0"] + 8 * 45 - before["b1"], 245)
         self.assertEqual((before["n"] * 8) >> 2, 266)
-        self.assertEqual((after["t"], after["d"], after["s0"], after["s1"]), (0, 0, 0, 0))
+        self.assertEqual(after, dict(b0=400, b1=360, n=140, t=0, d=0, s0=0, s1=0))
 
-        # a pulse on the new background
+        # a pulse on the new background sums exactly its own counts
         self.assertEqual(events, {47: dict(dur=34, sum0=1020, sum1=680, trunc=1),
-                                  103: dict(dur=3, sum0=456, sum1=246, trunc=0)})
+                                  103: dict(dur=3, sum0=3 * (200 - 50), sum1=3 * (125 - 45), trunc=0)})
 
     def test_end_threshold_is_inclusive(self):
         # a quiet well whose noise has decayed to 0 has both thresholds at 0 and a residual of exactly 0

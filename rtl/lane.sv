@@ -204,7 +204,8 @@ module lane #(
     assign opening = detect_q[4] && !fresh_q[4] && (duration_held == 7'd0)
                      && (15'(residual_sum_q) > $signed({1'b0, on_threshold_q}));
     // once its sums stop, a pulse tracks the background again and also ends when neither
-    // baseline moves, because the rounding of the steps can hold a lasting rise above th_off
+    // baseline moves, because the rounding of the steps can hold a lasting rise above th_off.
+    // Its end loads the baselines from the sample, as the settled steps can leave them short
     assign settled = (base0_step_q == 13'sd0) && (base1_step_q == 13'sd0);
     assign closing = !fresh_q[4] && (duration_held != 7'd0)
                      && ((15'(residual_sum_q) <= $signed({1'b0, off_threshold_q})) || (truncated_held && settled));
@@ -214,6 +215,8 @@ module lane #(
         word_next = held_word_q;
         if (fresh_q[4]) begin
             word_next = {30'd0, init_noise, sample_q[4][17:9], 3'b000, sample_q[4][8:0], 3'b000};
+        end else if (closing && truncated_held) begin
+            word_next = {30'd0, noise_sum[9:0], sample_q[4][17:9], 3'b000, sample_q[4][8:0], 3'b000};
         end else if (tracking) begin
             word_next = {30'd0, noise_sum[9:0], base1_sum[11:0], base0_sum[11:0]};
         end else if (opening) begin

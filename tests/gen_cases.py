@@ -434,15 +434,28 @@ def saturate():
     return s
 
 
-# record of a pulse that adds c0 and c1 counts a frame until its sums stop
+# record of a pulse that adds c0 and c1 counts in each of its dur frames
+def summed_record(dur, c0, c1, trunc=0):
+    return dict(dur=dur, trunc=trunc, intensity=16 * (c0 + c1), ratio=min(255, 256 * c1 // (c0 + c1)))
+
+
+# the same, with the pulse lasting until its sums stop
 def stopped_record(c0, c1):
-    dur = 1023 // max(c0, c1)
-    return dict(dur=dur, trunc=1, intensity=16 * (c0 + c1), ratio=min(255, 256 * c1 // (c0 + c1)))
+    return summed_record(1023 // max(c0, c1), c0, c1, trunc=1)
+
+
+# one record of a well against the first record of another
+def expect_same(scenario, well, other, number):
+    mine = [decode_record(beats) for _, lane, beats in scenario.records if beats[1] == well][number:number + 1]
+    theirs = [decode_record(beats) for _, lane, beats in scenario.records if beats[1] == other][:1]
+    if not mine or mine != theirs:
+        raise SystemExit(f"{scenario.name}: well {well} record {number} is {mine}, "
+                         f"the first record of well {other} is {theirs}")
 
 
 def background_step():
     rng = random.Random(10)
-    last_frame = 119
+    last_frame = 172
     pulses = []
     expected = {}
 
@@ -458,7 +471,7 @@ def background_step():
             pulses += [(well, 0, 4, 20 - base0, 25 - base1), (well, 4, last_frame - 3, 50 - base0, 45 - base1),
                        (well, 100, 3, 150, 80)]
             expected[well] = [dict(dur=34, trunc=1, intensity=16 * 1700 // 34, ratio=256 * 680 // 1700),
-                              dict(dur=3, trunc=0, intensity=16 * 702 // 3, ratio=256 * 246 // 702)]
+                              dict(dur=3, trunc=0, intensity=16 * 690 // 3, ratio=256 * 240 // 690)]
 
         elif block % 8 == 5:
             # A rise of one count is below the baselines' step, so with the noise read at the start
@@ -472,12 +485,13 @@ def background_step():
             first = stopped_record(amp0 + rise0, amp1 + rise1)
             pulses += [(well, start, last_frame + 1 - start, rise0, rise1), (well, start, first["dur"] + 1, amp0, amp1)]
 
-            # a second burst outlasts its stopped sums
+            # A second burst outlasts its stopped sums. The end of the first pulse has loaded the
+            # risen background, so no remainder of the rise enters these sums.
             later = rng.randint(60, 100)
             again0 = rng.randint(60, 140)
             again1 = rng.randint(20, 100)
             pulses.append((well, later, 1023 // max(again0, again1) + 3, again0, again1))
-            expected[well] = [first, dict(trunc=1)]
+            expected[well] = [first, stopped_record(again0, again1)]
 
         else:
             start = rng.randint(2, 9)
@@ -485,14 +499,39 @@ def background_step():
             amp1 = rng.randint(8, 80)
             later = rng.randint(80, 114)
             length = rng.randint(1, 3)
-            pulses += [(well, start, last_frame + 1 - start, amp0, amp1),
-                       (well, later, length, rng.randint(60, 150), rng.randint(20, 100))]
-            expected[well] = [stopped_record(amp0, amp1), dict(dur=length, trunc=0)]
+            later0 = rng.randint(60, 150)
+            later1 = rng.randint(20, 100)
+            pulses += [(well, start, last_frame + 1 - start, amp0, amp1), (well, later, length, later0, later1)]
+            expected[well] = [stopped_record(amp0, amp1), summed_record(length, later0, later1)]
 
         for neighbour in neighbours:
             length = rng.randint(1, 3)
             pulses.append((neighbour, rng.randint(15, 114), length, rng.randint(15, 70), rng.randint(0, 50)))
             expected[neighbour] = [dict(dur=length, trunc=0)]
+
+    # Small rises on quiet wells. The noise estimate has decayed from INIT_NOISE to 0 by frame 16,
+    # so the rise opens a pulse that adds the rise in counts each frame until d = 127 sets t in
+    # frame rise + 127. A residual of at most 32 eighths then falls by at least one a frame until
+    # neither baseline steps, which ends the pulse by frame rise + 144. The later pulse must give the
+    # same record as on the next well, which has no rise.
+    rises = [(1, 0), (2, 0), (3, 0), (4, 0), (0, 1), (0, 2), (0, 3), (0, 4),
+             (1, 1), (2, 2), (4, 4), (1, 4), (4, 1), (3, 2), (2, 1), (1, 3)]
+    quiet = random.Random(11)
+    pairs = []
+    for number, block in enumerate(range(2, FRAME_BEATS * model.LANES // 16, 4)):
+        well = 16 * block + 15
+        neighbour = well + 1
+        rise0, rise1 = rises[number % len(rises)]
+        rise = quiet.randint(17, 20)
+        later = rise + 146
+        length = quiet.randint(1, 4)
+        amp0 = quiet.randint(20, 100)
+        amp1 = quiet.randint(10, 80)
+        pulses += [(well, rise, last_frame + 1 - rise, rise0, rise1), (well, later, length, amp0, amp1),
+                   (neighbour, later, length, amp0, amp1)]
+        expected[well] = [summed_record(127, rise0, rise1, trunc=1), summed_record(length, amp0, amp1)]
+        expected[neighbour] = [summed_record(length, amp0, amp1)]
+        pairs.append((well, neighbour))
 
     s = Scenario("background_step", 0, pulses)
     s.write(FILTER, 4 | (4 << 4))
@@ -505,6 +544,8 @@ def background_step():
     s.check_rates()
     for well, records in expected.items():
         expect_records(s, well, *records)
+    for well, neighbour in pairs:
+        expect_same(s, well, neighbour, 1)
     return s
 
 

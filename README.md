@@ -167,10 +167,14 @@ database byte for byte, and run r13 rebuilt release 1.1 and matched r12 to the l
 - Simultaneous switching on the east edge's single I/O supply pair has not been analysed.
 - The equivalence check rests 13 of about 19,900 compare points on random simulation, not a
   proof.
-- A baseline settles up to 2^`BASE_SHIFT` - 1 eighths of a count below a constant sample, so on
-  a quiet well whose noise estimate is small a lasting rise of about one count keeps rs above
-  the end threshold, and every later pulse of that well ends only once its sums stop and its
-  baselines settle, flagged truncated (specification, State word and lane arithmetic).
+- A closed well takes up a lasting rise of its background only by baseline steps, which leave up
+  to 2^`BASE_SHIFT` - 1 eighths in each gate's residual. A rise that comes while th_on is still
+  at or above that remainder, such as during the `HOLDOFF` frames while the noise estimate from
+  `INIT_NOISE` decays, stays in the residual, so the well's later pulses carry it in their sums
+  or its next pulse stays open until its sums stop (design review, case 36). With every setting
+  at its reset value, every rise that comes 36 or more frames after the fresh frame is taken up
+  (`python3 tests/rise_sweep.py`). The closed well's step is kept, because changing it changes
+  records of the workload scenario, which the testbench holds fixed.
 - The chip bench holds 12 runs, the most that sign-off takes, so a new scenario must join an
   existing run.
 - The spare cells take 3.66% of the logic cells' area, above the usual 1 to 3%, because the
@@ -260,7 +264,7 @@ registers across the band. One RTL change followed the power review of release 1
 `make hold-activity`): commit 09f861f puts a clock gate on each entry of the two event queues
 and on the register file's settings and counters, whose registers held their value in nearly
 every cycle of the sign-off workload. Each gate is enabled by the load condition that the RTL
-already had, and the locked testbench passes unchanged. Commit 8620faa changes the lane's rule
-for a pulse whose sums have stopped: its baselines and noise follow the background again, so a
-well whose background rises and stays goes on detecting (design review, case 34). The
-testbench run `background_step` fails on the RTL before it.
+already had, and the locked testbench passes unchanged. Two RTL changes in the lane followed the
+design review's cases 34 and 35. Once its sums stop, a pulse follows the background again, and
+its end writes the baselines from the sample, so a well whose background rises and stays holds
+the new background and reports its later pulses as a well without the rise does.
