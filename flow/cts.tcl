@@ -729,6 +729,57 @@ puts "long clock branches: $repeaters buffers"
 global_connect
 detailed_placement
 
+# receive fifo tree by load
+# The tree builder gives every buffer of its session sg13g2_buf_16, which the capture edges need
+# but the fifo's registers do not. Each buffer under the fifo tap is resized by its pins and
+# estimated wire with the rule of the tree of clk, leaves first, so that a buffer sees the input
+# pins of the buffers below it at their final size.
+proc fifo_tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL"
+                || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        lappend found {*}[fifo_tree_buffers [$output getNet]] $inst
+    }
+    return $found
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set fifo_sizes {}
+foreach buffer [fifo_tree_buffers [[[find_inst rx_clock_fifo] findITerm X] getNet]] {
+    lassign [center [$buffer findITerm X]] x y
+    set load 0.0
+    set star 0.0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [center $iterm] ix iy
+        set load [expr {$load + [pin_cap_ff $iterm]}]
+        set star [expr {$star + abs($ix - $x) + abs($iy - $y)}]
+    }
+    set load [expr {$load + $steiner_share * $star / $dbu * $wire_ff_per_um}]
+    foreach {master limit} $clock_masters {
+        if {$load <= 1000.0 * $limit} {
+            break
+        }
+    }
+    if {$master ne [[$buffer getMaster] getName]} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict incr fifo_sizes $master
+}
+puts "receive fifo tree: $fifo_sizes"
+global_connect
+detailed_placement
+
 # matching
 # The registers' groups (each row region, each clock gate's registers) are brought to the latest
 # group's mean arrival with delay buffers ahead of their top buffer, and each sram to the clock

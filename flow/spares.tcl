@@ -54,8 +54,17 @@ set spare_count 0
 set spare_tie_count 0
 set spare_group_count 0
 
+proc spare_row_origin {row cx cy} {
+    global dbu row_step spare_rows
+    set width 0
+    foreach member [lindex $spare_rows $row] {
+        incr width [[[ord::get_db] findMaster [lindex $member 0]] getWidth]
+    }
+    list [expr {round($cx * $dbu) - $width / 2}] [expr {round($cy * $dbu) - $row * $row_step}]
+}
+
 proc spare_add_groups {plan_file} {
-    global block dbu row_step spare_rows tie_low tie_high tie_low_master tie_high_master
+    global block spare_rows tie_low tie_high tie_low_master tie_high_master
     global spare_count spare_tie_count spare_group_count
     set handle [open $plan_file]
     set centres [split [string trim [read $handle]] "\n"]
@@ -65,14 +74,8 @@ proc spare_add_groups {plan_file} {
         set prefix [format "spare_g%03d" $spare_group_count]
         set tie_index 0
         foreach row {0 1} {
-            set members [lindex $spare_rows $row]
-            set width 0
-            foreach member $members {
-                incr width [[[ord::get_db] findMaster [lindex $member 0]] getWidth]
-            }
-            set x [expr {round($cx * $dbu) - $width / 2}]
-            set y [expr {round($cy * $dbu) - $row * $row_step}]
-            foreach member $members {
+            lassign [spare_row_origin $row $cx $cy] x y
+            foreach member [lindex $spare_rows $row] {
                 lassign $member master_name k
                 set master [[ord::get_db] findMaster $master_name]
                 if {$master eq "NULL"} {
@@ -179,6 +182,39 @@ set planned $spare_group_count
 # legalization moves a group's centre by up to 15 um where the rows are full or narrow (the gap
 # between the macro columns), so the cells that end up near the reach get groups of their own
 detailed_placement
+
+# A centre beside a macro or in full rows can split its group, as legalization takes its cells
+# to the nearest free sites on either side. Such a group is laid out again at the mean place of
+# its legalized cells, which lies on the free side, and legalized once more.
+proc spare_regroup {group cx cy} {
+    global block spare_rows
+    foreach row {0 1} {
+        lassign [spare_row_origin $row $cx $cy] x y
+        foreach member [lindex $spare_rows $row] {
+            lassign $member master_name k
+            set inst [$block findInst ${group}_[string range $master_name 7 end]_$k]
+            $inst setLocation $x $y
+            incr x [[$inst getMaster] getWidth]
+        }
+    }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set split {}
+    dict for {group centre} [spare_centres] {
+        lassign $centre cx cy span
+        if {$span > $spare_group_span} {
+            spare_regroup $group $cx $cy
+            lappend split [format "%s %.1f um" $group $span]
+        }
+    }
+    if {[llength $split] == 0} {
+        break
+    }
+    puts "spare groups laid out again: [join $split {, }]"
+    detailed_placement
+}
+
 set far [lindex [spare_far_cells [expr {$spare_reach - $spare_reach_margin}] $build_dir/spare_far_cells.txt] 0]
 if {$far > 0} {
     puts [exec python3 flow/spare_plan.py $build_dir/spare_far_cells.txt $build_dir/spare_plan_added.txt \
