@@ -41,6 +41,8 @@ global_connect
 
 # The touched nets lose their wires. Their pins were changed in earlier sessions, which the
 # incremental global router did not see, so one pin of each is connected again to mark the net.
+# The pin is the first one of a cell without dont_touch, since a spare gate that legalization
+# moved may not be reconnected.
 set rerouted 0
 dict for {name flag} $touched {
     set net [$block findNet $name]
@@ -51,12 +53,18 @@ dict for {name flag} $touched {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-        error "touched net $name has no instance pin to mark it for rerouting"
+    set marked 0
+    foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+            $iterm disconnect
+            $iterm connect $net
+            set marked 1
+            break
+        }
     }
-    $iterm disconnect
-    $iterm connect $net
+    if {!$marked} {
+        error "touched net $name has no pin outside dont_touch cells to mark it for rerouting"
+    }
     incr rerouted
 }
 puts "eco: [dict size $moving] cells legalized, $rerouted nets rerouted"
