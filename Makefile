@@ -168,10 +168,10 @@ $(BUILD)/stamps/groute.md5: $(BUILD)/4_cts.odb $(SDC) flow/config.tcl flow/open.
 $(BUILD)/stamps/droute.md5: $(BUILD)/5_1_grt.odb $(SDC) flow/config.tcl flow/open.tcl flow/droute.tcl flow/antennas.tcl
 $(BUILD)/stamps/eco.md5: $(BUILD)/5_2_route.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl flow/extract.tcl \
     flow/route_layers.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/drv.tcl \
-    flow/eco_check.tcl flow/clock_balance.tcl
+    flow/eco_check.tcl flow/clock_balance.tcl flow/reroute.tcl
 $(BUILD)/stamps/mend.md5: $(BUILD)/5_4_drv_route.odb $(SDC) constraints/shift.sdc flow/config.tcl flow/open.tcl \
     flow/extract.tcl flow/route_layers.tcl flow/eco_extract.tcl flow/split_nets.py flow/route_mend.tcl flow/drv.tcl \
-    flow/eco_check.tcl
+    flow/eco_check.tcl flow/reroute.tcl
 $(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb $(SDC) flow/config.tcl flow/open.tcl flow/extract.tcl flow/finish.tcl \
     flow/routed_image.py
 $(BUILD)/stamps/gds.md5: $(BUILD)/6_final.def flow/config.tcl flow/gds.py

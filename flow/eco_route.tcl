@@ -39,32 +39,16 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-# The touched nets lose their wires. Their pins were changed in earlier sessions, which the
-# incremental global router did not see, so one pin of each is connected again to mark the net.
-# The pin is the first one of a cell without dont_touch, since a spare gate that legalization
-# moved may not be reconnected.
+# The touched nets are routed again, because the incremental global router did not see the
+# changes of their pins in earlier sessions.
+source flow/reroute.tcl
 set rerouted 0
 dict for {name flag} $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    set marked 0
-    foreach iterm [$net getITerms] {
-        if {![[$iterm getInst] isDoNotTouch]} {
-            $iterm disconnect
-            $iterm connect $net
-            set marked 1
-            break
-        }
-    }
-    if {!$marked} {
-        error "touched net $name has no pin outside dont_touch cells to mark it for rerouting"
-    }
+    unroute_net $net
     incr rerouted
 }
 puts "eco: [dict size $moving] cells legalized, $rerouted nets rerouted"

@@ -310,8 +310,8 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-# the nets lose their wires, and one pin of each is connected again to mark it for the router.
-# The spare gates are dont_touch, so the pin is taken from another cell
+# the nets lose their wires and are marked for the router
+source flow/reroute.tcl
 dict for {name flag} $reroute {
     if {[dict exists $held $name]} {
         continue
@@ -320,22 +320,7 @@ dict for {name flag} $reroute {
     if {$net eq "NULL"} {
         error "mend: net $name is not in the database"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    set marked 0
-    foreach iterm [$net getITerms] {
-        if {![[$iterm getInst] isDoNotTouch]} {
-            $iterm disconnect
-            $iterm connect $net
-            set marked 1
-            break
-        }
-    }
-    if {!$marked} {
-        error "mend: net $name has no pin outside dont_touch cells to mark it for rerouting"
-    }
+    unroute_net $net
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
