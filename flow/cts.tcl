@@ -729,11 +729,13 @@ puts "long clock branches: $repeaters buffers"
 global_connect
 detailed_placement
 
-# receive fifo tree by load
+# receive fifo tree leaves by load
 # The tree builder gives every buffer of its session sg13g2_buf_16, which the capture edges need
-# but the fifo's registers do not. Each buffer under the fifo tap is resized by its pins and
-# estimated wire with the rule of the tree of clk, leaves first, so that a buffer sees the input
-# pins of the buffers below it at their final size.
+# but the fifo's registers do not. The leaves under the fifo tap, whose loads are all registers,
+# are resized by their pins and estimated wire with the rule of the tree of clk. The levels above
+# keep sg13g2_buf_16: smaller ones on their long wires made the fifo's registers 0.4 ns later
+# than the capture registers, past sign-off's 0.5 ns bound on port registers against the
+# domain's mean.
 proc fifo_tree_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -751,9 +753,20 @@ proc fifo_tree_buffers {net} {
     return $found
 }
 
-set dbu [$block getDbUnitsPerMicron]
+proc drives_buffer {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set fifo_sizes {}
 foreach buffer [fifo_tree_buffers [[[find_inst rx_clock_fifo] findITerm X] getNet]] {
+    if {[drives_buffer $buffer]} {
+        continue
+    }
     lassign [center [$buffer findITerm X]] x y
     set load 0.0
     set star 0.0
@@ -776,7 +789,7 @@ foreach buffer [fifo_tree_buffers [[[find_inst rx_clock_fifo] findITerm X] getNe
     }
     dict incr fifo_sizes $master
 }
-puts "receive fifo tree: $fifo_sizes"
+puts "receive fifo tree leaves: $fifo_sizes"
 global_connect
 detailed_placement
 
