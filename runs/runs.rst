@@ -249,3 +249,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 49,858 cells, 45.223 mW
+   * - :doc:`r30-fifo-tree-port-skew`
+     - the lane's end rule and a fifo tree sized by load, whole run; sign-off stopped after its clocks check failed on the receive port skew (0.680 ns, at most 0.5)
+     - +0.911
+     - 0.00
+     - +0.1006 (func, fast)
+     - 0
+     - 0 router; LVS and DRC stopped
+     - 44.089 mW
