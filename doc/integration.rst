@@ -22,7 +22,7 @@ Supplies
    * - ``VDD``
      - 1.2 V
      - 4
-     - about 31 mA at the sustained rate (estimated: sign-off's power of run r29 less the
+     - about 30 mA at the sustained rate (estimated: sign-off's power of run r31 less the
        pads, at 1.2 V)
    * - ``VSS``
      - 0 V
@@ -231,7 +231,7 @@ Board timing sheet
 ------------------
 
 Every budget counts from the rising edge of the interface's clock at the chip's clock pin.
-The chip column gives run r29 at the slow and fast corners (``make bus-report``), slow first.
+The chip column gives run r31 at the slow and fast corners (``make bus-report``), slow first.
 Its times include the board driver that the constraints model at each input (0.2 to 0.3 ns).
 
 .. list-table:: Receive bus, reference ``rx_clk`` rising at the chip
@@ -240,23 +240,23 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r29
+     - chip, r31
    * - ``rx_clk`` period
      - 10.0 ns or more
      -
    * - sensor output and board skew, data, ``rx_valid`` and ``rx_frame`` settled at the pins
        after the edge
      - 6.5 ns at most
-     - setup slack 1.62 ns, 2.58 ns
+     - setup slack 3.12 ns, 3.20 ns
    * - sensor output and board skew, earliest change at the pins after the edge
      - 1.5 ns at least
-     - hold slack 0.44 ns, 1.01 ns
+     - hold slack 0.44 ns, 1.02 ns
    * - chip share for pad, wire and clock skew
      - 3.5 ns
-     - 0.44 ns and 1.62 ns left at the slow corner
+     - 0.44 ns and 3.12 ns left at the slow corner
    * - ``rx_clk`` insertion to the capture registers, after the pad
      - under about 1.3 ns
-     - 1.11 to 1.17 ns, 0.48 to 0.50 ns (1.53 to 1.58 ns, 0.65 to 0.67 ns from the pin)
+     - 1.11 to 1.16 ns, 0.47 to 0.50 ns (1.52 to 1.57 ns, 0.64 to 0.67 ns from the pin)
 
 .. list-table:: Event bus, reference ``ev_clk`` rising at the chip
    :header-rows: 1
@@ -264,27 +264,27 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r29
+     - chip, r31
    * - ``ev_clk`` period
      - 16.667 ns
      -
    * - chip, ``ev_data`` and ``ev_valid`` settled at the pins after the edge
      - 9.167 ns at most
-     - latest data-to-clock skew 2.05 ns, 0.81 ns, which leaves 7.11 ns of the chip's
+     - latest data-to-clock skew 1.85 ns, 0.74 ns, which leaves 7.31 ns of the chip's
        budget to the board at the slow corner
    * - board, data trace plus receiver setup less clock trace
      - 7.5 ns at most
      -
    * - board, data trace less receiver hold less clock trace
      - 1.0 ns at least
-     - earliest data-to-clock skew 0.01 ns, -0.21 ns
+     - earliest data-to-clock skew 0.00 ns, -0.23 ns
    * - load on each output
      - 8 pF at most
      - 8 pF in the constraints
 
 The chip is checked against the minimum of 1.0 ns, which lets its data change as early as
 1.0 ns before ``ev_clk`` at the pins. The data are launched by the clock that drives the
-``ev_clk`` pad, but at the fast corner they change up to 0.21 ns before ``ev_clk`` at the pins.
+``ev_clk`` pad, but at the fast corner they change up to 0.23 ns before ``ev_clk`` at the pins.
 A board may use the measured skews in place of the 1.0 ns.
 
 The output pads' Liberty gives a load limit of 2.1 pF, below the board's 8 pF. Their delay
@@ -297,7 +297,7 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
 
    * - parameter
      - budget
-     - chip, r29
+     - chip, r31
    * - ``spi_sclk`` period
      - 50 ns or more
      -
@@ -306,10 +306,10 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
      -
    * - host, ``spi_miso`` wire and setup before the sampling edge
      - 20 ns at most
-     - ``spi_miso`` latest clock-to-output 7.57 ns, 3.12 ns
+     - ``spi_miso`` latest clock-to-output 7.95 ns, 3.27 ns
    * - host, ``spi_miso`` hold after the sampling edge
      - under the chip's earliest clock-to-output
-     - ``spi_miso`` earliest clock-to-output 6.46 ns, 2.45 ns
+     - ``spi_miso`` earliest clock-to-output 6.74 ns, 2.56 ns
    * - ``rst_n`` low
      - 100 ns at least
      -
@@ -349,10 +349,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into ``build/flow/views``. The views of
-release 1.4 come from run r29, which judged them with ``make signoff``: SIGNOFF PASS, and every
-own check passed. A clean checkout of the same commit (run r29c) gave the same final database.
-Those of release 1.3 came from run r28, of release 1.2 from run r23 and of release 1.1 from run
-r12 in the same way.
+release 1.5 come from run r31, which judged them with ``make signoff``: SIGNOFF PASS, and every
+own check passed. A clean checkout of the same commit (run r31c) gave the same final database.
+Those of release 1.4 came from run r29, of release 1.3 from run r28, of release 1.2 from run r23
+and of release 1.1 from run r12 in the same way.
 
 .. list-table::
    :header-rows: 1

@@ -257,3 +257,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS and DRC stopped
      - 44.089 mW
+   * - :doc:`r31-release-1-5`
+     - r30 from the tree stage with only the fifo tree's leaves sized by load, whole sign-off and every own check, then ``--release``: SIGNOFF PASS, release 1.5; twin r31c from a clean checkout, equal databases
+     - +0.909
+     - 0.00
+     - +0.0978 (func, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 49,951 cells, 44.303 mW, clock network 8.353 mW
