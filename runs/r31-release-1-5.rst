@@ -44,8 +44,9 @@ load and failed the receive port skew (r30 record). r31 sizes only the leaves, 3
      - 45.223 mW
      - 44.303 mW
 
-Sign-off's clocks check passed 19 of 19 items, the receive port skew that failed in r30 among
-them. The receive capture registers keep their edge trees, and the bus keeps 3.12 ns of setup at the
+Sign-off's clocks check passed 19 of 19 items. The receive port skew that failed in r30 reads
+0.368 ns at the slow corner (at most 0.5), with the capture registers from 1.421 ns against the
+domain's mean of 1.789 ns. The receive capture registers keep their edge trees, and the bus keeps 3.12 ns of setup at the
 pins (r29: 1.62 ns), since the hold repair put no delay cell on ``rx_data[5]`` this time.
 
 Sign-off
