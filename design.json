@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=saturate",
       "+test=background_step",
+      "+test=rise_holdoff",
       "+test=framing",
       "+test=enable",
       "+test=registers",

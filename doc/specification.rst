@@ -329,8 +329,11 @@ minus infinity.
    * - c0, c1
      - (r0 + 4) >> 3 and (r1 + 4) >> 3, the residual in counts rounded half up
      - -512 to 511
+   * - e0, e1
+     - r0 >> ``BASE_SHIFT`` and r1 >> ``BASE_SHIFT``, each raised to 1 where it is 0 and the residual is positive
+     - -4,095 to 4,088
    * - b0u, b1u
-     - b0 + (r0 >> ``BASE_SHIFT``) and b1 + (r1 >> ``BASE_SHIFT``), clamped to 0 to 4,095
+     - b0 + e0 and b1 + e1, clamped to 0 to 4,095
      - 0 to 4,095
    * - nu
      - n + ((a - n) >> ``NOISE_SHIFT``)
@@ -385,26 +388,27 @@ from them stay exact for those frames. The record carries t as its truncated fla
 are signed, because within a dim pulse one gate can fall below its baseline. Their clamping
 to zero is left to the classifier.
 
-From the frame after t is set, the baselines and the noise follow the residual as in a closed
-well, and the pulse ends when rs falls to th_off or when neither baseline moves. Its end writes
-the baselines from the sample, as a fresh frame does, because steps that round toward minus
-infinity can settle a baseline up to 2\ :sup:`BASE_SHIFT` - 1 eighths of a count below a
-constant sample. A well whose background rises and stays therefore holds the new background
-exactly once that pulse ends. Once its noise estimate, which grows while a large step is
-tracked, has decayed again, it reports its later pulses as a well without the rise does.
-With a constant sample, r0 and r1 each come at least 1 closer to the range 0 to
-2\ :sup:`BASE_SHIFT` - 1 in every frame until they lie in it, so the pulse ends at most 4,096
-frames after the frame that sets t (9 frames after it in the example below).
+A baseline step rounds toward minus infinity, but a positive residual below one step still
+moves its baseline up by one eighth. With a constant sample, r0 and r1 of a closed well
+therefore each come at least 1 closer to 0 in every frame, and a well whose background
+changes by R counts in a gate and stays holds the new background exactly at most 8R frames
+later, or 364 frames for any change with ``BASE_SHIFT`` at its reset value (4,095 for any
+setting). This holds for a change that opens no pulse, including one that comes during the
+``HOLDOFF`` frames or while the noise estimate is still high. The noise estimate then decays
+towards 0 by at least 1 a frame, and from then on the well reports each pulse as a well
+without the change does.
 
-A closed well takes up a rise only through its baseline steps, which leave up to
-2\ :sup:`BASE_SHIFT` - 1 eighths in the residual of each gate. That remainder stays while th_on
-is at or above rs, which happens when the rise comes while the noise estimate is still high, for
-instance within the ``HOLDOFF`` frames after the fresh frame. Such a well then reports each
-later pulse with the remainder in its sums, or, where the remainder also lies above th_off,
-holds its next pulse open until the sums stop, and the end of that truncated pulse loads the
-new background. With every setting at its reset value, the model takes up every rise of a
-constant well (0 to 40 counts in the early gate, 0 to 39 in steps of 3 in the late gate) that
-comes 36 or more frames after the fresh frame (``python3 tests/rise_sweep.py``).
+From the frame after t is set, the baselines and the noise follow the residual as in a closed
+well, and the pulse ends when rs falls to th_off or when r0 >> ``BASE_SHIFT`` and
+r1 >> ``BASE_SHIFT`` are both 0. Its end writes the baselines from the sample, as a
+fresh frame does, because the baselines can then still lie up to 2\ :sup:`BASE_SHIFT` - 1
+eighths of a count below a constant sample. A well whose background rises far enough to open
+a pulse therefore holds the new background exactly once that pulse ends. Once its noise
+estimate, which grows while a large step is tracked, has decayed again, it reports its later
+pulses as a well without the rise does. With a constant sample, r0 and r1 each come at least
+1 closer to the range 0 to 2\ :sup:`BASE_SHIFT` - 1 in every frame until they lie in it, so
+the pulse ends at most 4,096 frames after the frame that sets t (9 frames after it in the
+example below).
 
 .. list-table:: Background step under one well (``FILTER`` = 0x0044, ``THRESHOLD`` = 0x0810, ``INIT_NOISE`` = 16, ``HOLDOFF`` = 0)
    :header-rows: 1

@@ -118,6 +118,14 @@ def lane_update(word, x0, x1, s, detect, fresh):
     c1 = (r1 + 4) >> 3
     step0 = r0 >> s.base_shift
     step1 = r1 >> s.base_shift
+    settled = step0 == 0 and step1 == 0
+
+    # a positive residual below one step still moves the baseline up by one eighth, so a
+    # lasting rise is taken up exactly
+    if step0 == 0 and r0 > 0:
+        step0 = 1
+    if step1 == 0 and r1 > 0:
+        step1 = 1
     b0_update = min(max(b0 + step0, 0), 4095)
     b1_update = min(max(b1 + step1, 0), 4095)
     n_update = n + ((a - n) >> s.noise_shift)
@@ -129,7 +137,7 @@ def lane_update(word, x0, x1, s, detect, fresh):
 
     # a truncated pulse follows the background and ends once the baselines settle; its end
     # loads the baselines from the sample, since a settled step can leave them short of it
-    if rs <= threshold_off or (t and step0 == 0 and step1 == 0):
+    if rs <= threshold_off or (t and settled):
         event = dict(dur=d, sum0=s0, sum1=s1, trunc=t)
         if t:
             return pack_word(x0 << 3, x1 << 3, n_update, 0, 0, 0, 0), event

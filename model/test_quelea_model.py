@@ -200,6 +200,69 @@ class LaneTest(unittest.TestCase):
         self.assertEqual(events, {47: dict(dur=34, sum0=1020, sum1=680, trunc=1),
                                   103: dict(dur=3, sum0=3 * (200 - 50), sum1=3 * (125 - 45), trunc=0)})
 
+    def well_trace(self, rise_frame, rise, pulse_frame, last_frame):
+        # a well at 20 and 25 counts with every setting at its reset value, detection on after HOLDOFF
+        settings = Settings()
+        word = 0
+        words = {}
+        events = []
+        for frame in range(last_frame + 1):
+            x0, x1 = 20, 25
+            if frame >= rise_frame:
+                x0 += rise[0]
+                x1 += rise[1]
+            if pulse_frame <= frame < pulse_frame + 3:
+                x0 += 150
+                x1 += 80
+            word, event = lane_update(word, x0, x1, settings, frame > settings.holdoff, frame == 0)
+            words[frame] = unpack_word(word)
+            if event is not None:
+                events.append((frame, event))
+        return words, events
+
+    def test_closed_well_takes_up_small_rise(self):
+        # the rise comes while th_on = 68 is above rs = 40, so only the baseline steps take it up
+        words, events = self.well_trace(20, (5, 0), 120, 130)
+        self.assertEqual(words[19]["n"], 17)
+        self.assertEqual([words[frame]["b0"] for frame in (20, 21, 59)], [161, 162, 200])
+        self.assertEqual(words[58]["b0"], 199)
+        self.assertEqual(events, [(123, dict(dur=3, sum0=450, sum1=240, trunc=0))])
+
+        # the noise then decays as on a well without the rise
+        plain, plain_events = self.well_trace(200, (0, 0), 120, 130)
+        self.assertEqual(words[119]["n"], 0)
+        self.assertEqual(plain[119]["n"], 0)
+        self.assertEqual(plain_events, events)
+
+    def test_small_rise_leaves_no_remainder(self):
+        for rise in [(3, 3), (7, 0), (0, 7), (1, 6)]:
+            with self.subTest(rise=rise):
+                words, events = self.well_trace(12, rise, 120, 130)
+                self.assertEqual((words[12 + 8 * max(rise)]["b0"], words[12 + 8 * max(rise)]["b1"]),
+                                 (8 * (20 + rise[0]), 8 * (25 + rise[1])))
+                self.assertEqual(events, [(123, dict(dur=3, sum0=450, sum1=240, trunc=0))])
+
+    def test_closed_take_up_bound(self):
+        # with a constant sample each residual comes at least 1 closer to 0 a frame; BASE_SHIFT = 6
+        # is slowest for r0 = 4,074 (b0 = 14 under 511 counts)
+        def take_up(b0, x0, base_shift):
+            settings = Settings(base_shift=base_shift)
+            word = pack_word(b0, 0, 0, 0, 0, 0, 0)
+            for frame in range(1, 4097):
+                word, _ = lane_update(word, x0, 0, settings, False, False)
+                if unpack_word(word)["b0"] == 8 * x0:
+                    return frame
+            return None
+
+        for base_shift in range(16):
+            for b0, x0 in [(0, 1), (7, 1), (9, 1), (100, 20), (4095, 0), (0, 511), (14, 511), (4000, 2)]:
+                with self.subTest(base_shift=base_shift, b0=b0, x0=x0):
+                    frames = take_up(b0, x0, base_shift)
+                    self.assertIsNotNone(frames)
+                    self.assertLessEqual(frames, abs(8 * x0 - b0))
+        self.assertEqual(max(take_up(b0, 511, 6) for b0 in range(40)), 364)
+        self.assertEqual(take_up(0, 7, 6), 56)
+
     def test_end_threshold_is_inclusive(self):
         # a quiet well whose noise has decayed to 0 has both thresholds at 0 and a residual of exactly 0
         open_word = pack_word(320, 240, 0, 0, 3, 30, 20)

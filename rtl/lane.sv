@@ -54,6 +54,13 @@ module lane #(
     logic signed [10:0] fall_step;
     logic               saturated;
     logic signed [10:0] noise_step;
+    logic signed [12:0] floor0;
+    logic signed [12:0] floor1;
+    logic [12:0]        step_mask;
+    logic               settled0;
+    logic               settled1;
+    logic               creep0;
+    logic               creep1;
     logic signed [12:0] centered0;
     logic signed [12:0] centered1;
     logic [13:0]        on_threshold;
@@ -64,6 +71,7 @@ module lane #(
     logic signed [12:0] base0_step_q;
     logic signed [12:0] base1_step_q;
     logic signed [10:0] noise_step_q;
+    logic               settled_q;
     logic signed [10:0] start0_q;
     logic signed [10:0] start1_q;
     logic signed [13:0] residual_sum_q;
@@ -87,7 +95,6 @@ module lane #(
     logic signed [11:0] sum0_next;
     logic signed [11:0] sum1_next;
     logic               stop;
-    logic               settled;
     logic               opening;
     logic               closing;
     logic               tracking;
@@ -168,10 +175,21 @@ module lane #(
     assign on_threshold = 14'((16'(noise) * 16'(k_on)) >> 2);
     assign off_threshold = 14'((16'(noise) * 16'(k_off)) >> 2);
 
+    // E4 baseline steps. A residual of 0 to 2^base_shift - 1 has a step of 0, and a positive
+    // one still moves its baseline up by one eighth so that a lasting rise is taken up exactly
+    assign floor0 = residual0 >>> base_shift;
+    assign floor1 = residual1 >>> base_shift;
+    assign step_mask = {1'b1, 12'(~((16'd1 << base_shift) - 16'd1))};
+    assign settled0 = (residual0 & step_mask) == 13'd0;
+    assign settled1 = (residual1 & step_mask) == 13'd0;
+    assign creep0 = settled0 && (residual0 != 13'sd0);
+    assign creep1 = settled1 && (residual1 != 13'sd0);
+
     always_ff @(posedge clk) begin
         held_word_q <= word_q;
-        base0_step_q <= residual0 >>> base_shift;
-        base1_step_q <= residual1 >>> base_shift;
+        base0_step_q <= floor0 | 13'(creep0);
+        base1_step_q <= floor1 | 13'(creep1);
+        settled_q <= settled0 && settled1;
         noise_step_q <= noise_step;
         start0_q <= 11'(centered0 >>> 3);
         start1_q <= 11'(centered1 >>> 3);
@@ -203,12 +221,11 @@ module lane #(
     // E5 decision
     assign opening = detect_q[4] && !fresh_q[4] && (duration_held == 7'd0)
                      && (15'(residual_sum_q) > $signed({1'b0, on_threshold_q}));
-    // once its sums stop, a pulse tracks the background again and also ends when neither
-    // baseline moves, because the rounding of the steps can hold a lasting rise above th_off.
-    // Its end loads the baselines from the sample, as the settled steps can leave them short
-    assign settled = (base0_step_q == 13'sd0) && (base1_step_q == 13'sd0);
+    // once its sums stop, a pulse tracks the background again and also ends when both residuals
+    // lie below one step, because a lasting rise can hold rs above th_off. Its end loads the
+    // baselines from the sample, as the settled residuals can leave them short of it
     assign closing = !fresh_q[4] && (duration_held != 7'd0)
-                     && ((15'(residual_sum_q) <= $signed({1'b0, off_threshold_q})) || (truncated_held && settled));
+                     && ((15'(residual_sum_q) <= $signed({1'b0, off_threshold_q})) || (truncated_held && settled_q));
     assign tracking = closing || ((duration_held == 7'd0) && !opening);
 
     always_comb begin
