@@ -42,7 +42,6 @@
       "+test=workload",
       "+test=saturate",
       "+test=background_step",
-      "+test=rise_holdoff",
       "+test=framing",
       "+test=enable",
       "+test=registers",

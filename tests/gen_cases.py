@@ -369,9 +369,10 @@ def expect_record(scenario, well, **fields):
             raise SystemExit(f"{scenario.name}: well {well} {name} = {decoded[name]}, wanted {value}")
 
 
-# every record of one well, in order
-def expect_records(scenario, well, *wanted):
-    matches = [decode_record(beats) for _, lane, beats in scenario.records if beats[1] == well]
+# every record of one well, in order, within one phase if given
+def expect_records(scenario, well, *wanted, phase=None):
+    matches = [decode_record(beats) for number, lane, beats in scenario.records
+               if beats[1] == well and phase in (None, number)]
     if len(matches) != len(wanted):
         raise SystemExit(f"{scenario.name}: well {well} has {len(matches)} records, wanted {len(wanted)}")
     for number, (decoded, fields) in enumerate(zip(matches, wanted)):
@@ -444,10 +445,12 @@ def stopped_record(c0, c1):
     return summed_record(1023 // max(c0, c1), c0, c1, trunc=1)
 
 
-# one record of a well against the first record of another
-def expect_same(scenario, well, other, number):
-    mine = [decode_record(beats) for _, lane, beats in scenario.records if beats[1] == well][number:number + 1]
-    theirs = [decode_record(beats) for _, lane, beats in scenario.records if beats[1] == other][:1]
+# one record of a well against the first record of another, within one phase if given
+def expect_same(scenario, well, other, number, phase=None):
+    mine = [decode_record(beats) for current, lane, beats in scenario.records
+            if beats[1] == well and phase in (None, current)][number:number + 1]
+    theirs = [decode_record(beats) for current, lane, beats in scenario.records
+              if beats[1] == other and phase in (None, current)][:1]
     if not mine or mine != theirs:
         raise SystemExit(f"{scenario.name}: well {well} record {number} is {mine}, "
                          f"the first record of well {other} is {theirs}")
@@ -547,6 +550,74 @@ def background_step():
     for well, neighbour in pairs:
         expect_same(s, well, neighbour, 1)
     return s
+
+
+# first frame from which a constant well that rises by rise0 and rise1 counts in rise_frame reads the
+# word of a well without the rise (residuals and noise 0), or None where the rise opens a pulse
+def rise_settled(settings, rise_frame, rise0, rise1):
+    residuals = [0, 0]
+    noise = settings.init_noise
+    frame = 1
+    while frame <= rise_frame or residuals != [0, 0] or noise:
+        if frame == rise_frame:
+            residuals = [8 * rise0, 8 * rise1]
+        total = sum(residuals)
+        if frame > settings.holdoff and total > (noise * settings.k_on) >> 2:
+            return None
+        noise += (min(abs(total), 1023) - noise) >> settings.noise_shift
+        residuals = [r - max(r >> settings.base_shift, 1) if r > 0 else r for r in residuals]
+        frame += 1
+    return frame
+
+
+# Constant wells that rise during the hold-off after a reset, with every setting at its reset value.
+# Frames count from the fresh frame, which is frame first of the run.
+def rise_holdoff(first):
+    rng = random.Random(12)
+    settings = model.Settings()
+    rises = [(k, 0) for k in range(1, 8)] + [(0, k) for k in range(1, 8)] + [(k, k) for k in range(1, 8)]
+    rises += [(1, 2), (2, 1), (3, 6), (6, 3), (4, 7), (7, 4), (5, 1), (1, 5)]
+    quiet = rise_settled(settings, 1, 0, 0)
+
+    # one well in sixteen rises during the hold-off and stays, the next well has no rise
+    plans = []
+    for block in range(FRAME_BEATS * model.LANES // 16):
+        well = 16 * block + rng.randrange(0, 15)
+        rise0, rise1 = rises[block % len(rises)]
+
+        # A late rise of several counts still lies above th_on at the first detecting frame and
+        # opens a pulse that runs to d = 127, so such frames are drawn again to keep the run short.
+        settled = None
+        while settled is None:
+            rise_frame = rng.randint(2, settings.holdoff)
+            settled = rise_settled(settings, rise_frame, rise0, rise1)
+
+        # later pulse once both words are clean
+        later = max(settled, quiet) + rng.randint(0, 3)
+        length = rng.randint(1, 3)
+        if block % 4 == 3:
+            # a dim pulse opens only once the noise estimate has decayed
+            amp0 = rng.randint(1, 4)
+            amp1 = rng.randint(0, 3)
+        else:
+            amp0 = rng.randint(60, 150)
+            amp1 = rng.randint(20, 100)
+        plans.append((well, rise_frame, rise0, rise1, later, length, amp0, amp1))
+
+    last_frame = max(later + length for *_, later, length, _, _ in plans)
+    pulses = []
+    expected = {}
+    for well, rise_frame, rise0, rise1, later, length, amp0, amp1 in plans:
+        background0 = rng.randint(10, 60)
+        background1 = rng.randint(10, 60)
+        for target in (well, well + 1):
+            pulses += [(target, first, last_frame + 1, background0 - (40 + target % 7),
+                        background1 - (24 + target % 5)),
+                       (target, first + later, length, amp0, amp1)]
+            expected[target] = [summed_record(length, amp0, amp1)]
+        pulses.append((well, first + rise_frame, last_frame + 1 - rise_frame, rise0, rise1))
+    pairs = [(well, well + 1) for well, *_ in plans]
+    return pulses, first + last_frame, expected, pairs
 
 
 def framing():
@@ -737,7 +808,8 @@ def reset_core():
     pulses = stream_pulses(1, 100, 50, 8)
     pulses += [(well, 1, 1, 30, 30) for well in range(1, 6144, 301)]
     pulses += stream_pulses(4, 50, 30, 9, lane=1)
-    s = Scenario("reset_core", 0, pulses)
+    rise_pulses, last_frame, expected, pairs = rise_holdoff(6)
+    s = Scenario("reset_core", 0, pulses + rise_pulses)
     s.write(HOLDOFF, 0)
     s.write(CONTROL, ENABLE)
     s.frames(0, 1)
@@ -757,7 +829,16 @@ def reset_core():
     s.read_counts()
     s.read_status()
     s.counts()
+
+    # rises during the hold-off with the settings that the reset left
+    s.write(CONTROL, ENABLE)
+    s.frames(6, last_frame)
+    s.check_all()
     s.check_rates()
+    for well, records in expected.items():
+        expect_records(s, well, *records, phase=s.phase)
+    for well, neighbour in pairs:
+        expect_same(s, well, neighbour, 0, phase=s.phase)
     return s
 
 
