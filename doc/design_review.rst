@@ -366,17 +366,18 @@ runs r05 to r08, which the row names.
      - background_step, whose wells with a rise of 1 to 4 counts fail on the RTL of release
        1.4, and the model's unit tests
    * - 36
-     - A closed well takes up a rise only by baseline steps, which leave up to
-       2\ :sup:`BASE_SHIFT` - 1 eighths in each gate's residual. A rise that comes while th_on
-       is at or above that remainder (for example within the ``HOLDOFF`` frames, while the
-       noise estimate from ``INIT_NOISE`` decays) stays in the residual, so the well's later
-       pulses carry it in their sums, or its next pulse stays open until the sums stop.
-     - moderate
-     - None in this release. Any change of the closed well's baseline step changes records of
-       the workload scenario, whose expected records the testbench holds fixed. The
-       specification states the case, and with every setting at its reset value the model
-       takes up every rise that comes 36 or more frames after the fresh frame.
-     - none; the model sweep in the specification (State word and lane arithmetic)
+     - A closed well takes up a rise only by baseline steps, which rounded toward minus infinity
+       leave up to 2\ :sup:`BASE_SHIFT` - 1 eighths in each gate's residual. A rise that comes
+       while th_on is at or above that remainder (for example within the ``HOLDOFF`` frames,
+       while the noise estimate from ``INIT_NOISE`` decays) stays in the residual, so the well's
+       later pulses carry it in their sums, or its next pulse stays open until the sums stop.
+     - serious
+     - A positive residual below one step moves its baseline up by one eighth. With a constant
+       sample a closed well then holds a background that changed by R counts exactly within 8R
+       frames, and its later pulses give the records of a well without the change.
+     - reset_core, whose last phase, with every setting at its reset value, has 384 wells with a
+       rise of 1 to 7 counts during the ``HOLDOFF`` frames and fails on the RTL of release 1.5,
+       and the model's unit tests
 
 
 Mutants that no run at the ports can see

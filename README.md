@@ -174,14 +174,6 @@ database byte for byte, and run r13 rebuilt release 1.1 and matched r12 to the l
 - Simultaneous switching on the east edge's single I/O supply pair has not been analysed.
 - The equivalence check rests 13 of about 19,900 compare points on random simulation, not a
   proof.
-- A closed well takes up a lasting rise of its background only by baseline steps, which leave up
-  to 2^`BASE_SHIFT` - 1 eighths in each gate's residual. A rise that comes while th_on is still
-  at or above that remainder, such as during the `HOLDOFF` frames while the noise estimate from
-  `INIT_NOISE` decays, stays in the residual, so the well's later pulses carry it in their sums
-  or its next pulse stays open until its sums stop (design review, case 36). With every setting
-  at its reset value, every rise that comes 36 or more frames after the fresh frame is taken up
-  (`python3 tests/rise_sweep.py`). The closed well's step is kept, because changing it changes
-  records of the workload scenario, which the testbench holds fixed.
 - The chip bench holds 12 runs, the most that sign-off takes, so a new scenario must join an
   existing run.
 - The spare cells take 3.67% of the logic cells' area, above the usual 1 to 3%, because the
@@ -236,7 +228,7 @@ placed database and the floorplan check. It takes about 5 minutes on 8 threads.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make lane-bench` | the lane and its banks with the kit's SRAM model |
 | `make model-test` | the reference model's unit tests; `python3 tests/gen_cases.py` writes the scenario files of `tests/cases` from the model |
-| `python3 tests/rise_sweep.py` | the latest frame after the fresh frame at which a lasting rise of a constant well stays in its residual, with the reset settings (about 35 s) |
+| `python3 tests/rise_sweep.py` | the latest frame after the fresh frame at which a lasting rise of a constant well stays in its residual, with the reset settings (about 50 s) |
 
 `BUILD` and `THREADS` choose the build folder (default `build/flow`) and the thread count
 (default 8). A stage is redone when the content of one of its inputs changes. A long run is
