@@ -22,7 +22,7 @@ Supplies
    * - ``VDD``
      - 1.2 V
      - 4
-     - about 30 mA at the sustained rate (estimated: sign-off's power of run r31 less the
+     - about 30 mA at the sustained rate (estimated: sign-off's power of run r32 less the
        pads, at 1.2 V)
    * - ``VSS``
      - 0 V
@@ -231,7 +231,7 @@ Board timing sheet
 ------------------
 
 Every budget counts from the rising edge of the interface's clock at the chip's clock pin.
-The chip column gives run r31 at the slow and fast corners (``make bus-report``), slow first.
+The chip column gives run r32 at the slow and fast corners (``make bus-report``), slow first.
 Its times include the board driver that the constraints model at each input (0.2 to 0.3 ns).
 
 .. list-table:: Receive bus, reference ``rx_clk`` rising at the chip
@@ -240,23 +240,23 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r31
+     - chip, r32
    * - ``rx_clk`` period
      - 10.0 ns or more
      -
    * - sensor output and board skew, data, ``rx_valid`` and ``rx_frame`` settled at the pins
        after the edge
      - 6.5 ns at most
-     - setup slack 3.12 ns, 3.20 ns
+     - setup slack 3.13 ns, 3.20 ns
    * - sensor output and board skew, earliest change at the pins after the edge
      - 1.5 ns at least
-     - hold slack 0.44 ns, 1.02 ns
+     - hold slack 0.43 ns, 1.01 ns
    * - chip share for pad, wire and clock skew
      - 3.5 ns
-     - 0.44 ns and 3.12 ns left at the slow corner
+     - 0.43 ns and 3.13 ns left at the slow corner
    * - ``rx_clk`` insertion to the capture registers, after the pad
      - under about 1.3 ns
-     - 1.11 to 1.16 ns, 0.47 to 0.50 ns (1.52 to 1.57 ns, 0.64 to 0.67 ns from the pin)
+     - 1.12 to 1.17 ns, 0.48 to 0.50 ns (1.54 to 1.58 ns, 0.65 to 0.67 ns from the pin)
 
 .. list-table:: Event bus, reference ``ev_clk`` rising at the chip
    :header-rows: 1
@@ -264,13 +264,13 @@ Its times include the board driver that the constraints model at each input (0.2
 
    * - parameter
      - budget
-     - chip, r31
+     - chip, r32
    * - ``ev_clk`` period
      - 16.667 ns
      -
    * - chip, ``ev_data`` and ``ev_valid`` settled at the pins after the edge
      - 9.167 ns at most
-     - latest data-to-clock skew 1.85 ns, 0.74 ns, which leaves 7.31 ns of the chip's
+     - latest data-to-clock skew 1.94 ns, 0.77 ns, which leaves 7.23 ns of the chip's
        budget to the board at the slow corner
    * - board, data trace plus receiver setup less clock trace
      - 7.5 ns at most
@@ -297,7 +297,7 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
 
    * - parameter
      - budget
-     - chip, r31
+     - chip, r32
    * - ``spi_sclk`` period
      - 50 ns or more
      -
@@ -306,10 +306,10 @@ tables reach well beyond 8 pF, so the chip is timed and its slew judged from tho
      -
    * - host, ``spi_miso`` wire and setup before the sampling edge
      - 20 ns at most
-     - ``spi_miso`` latest clock-to-output 7.95 ns, 3.27 ns
+     - ``spi_miso`` latest clock-to-output 7.83 ns, 3.22 ns
    * - host, ``spi_miso`` hold after the sampling edge
      - under the chip's earliest clock-to-output
-     - ``spi_miso`` earliest clock-to-output 6.74 ns, 2.56 ns
+     - ``spi_miso`` earliest clock-to-output 6.61 ns, 2.50 ns
    * - ``rst_n`` low
      - 100 ns at least
      -
@@ -349,10 +349,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into ``build/flow/views``. The views of
-release 1.5 come from run r31, which judged them with ``make signoff``: SIGNOFF PASS, and every
-own check passed. A clean checkout of the same commit (run r31c) gave the same final database.
-Those of release 1.4 came from run r29, of release 1.3 from run r28, of release 1.2 from run r23
-and of release 1.1 from run r12 in the same way.
+release 1.6 come from run r32, which judged them with ``make signoff``: SIGNOFF PASS, and every
+own check passed. A clean checkout of the same commit (run r32c) gave the same final database.
+Those of release 1.5 came from run r31, of release 1.4 from run r29, of release 1.3 from run
+r28, of release 1.2 from run r23 and of release 1.1 from run r12 in the same way.
 
 .. list-table::
    :header-rows: 1

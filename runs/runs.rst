@@ -265,3 +265,11 @@ uncertainty. Until a clock tree is built, clocks are ideal and wires are estimat
      - 0
      - 0 router; LVS clean; DRC 0 markers
      - 49,951 cells, 44.303 mW, clock network 8.353 mW
+   * - :doc:`r32-release-1-6`
+     - the closed well's take-up of a lasting rise, whole run from an empty folder, whole sign-off and every own check, then ``--release``: SIGNOFF PASS, release 1.6; twin r32c from a clean checkout, equal databases
+     - +0.908
+     - 0.00
+     - +0.1000 (shift, fast)
+     - 0
+     - 0 router; LVS clean; DRC 0 markers
+     - 49,930 cells, 44.481 mW, clock network 8.638 mW

@@ -8,70 +8,69 @@ noise in twelve 512x64 SRAMs, detects and accumulates fluorescence pulses in two
 programmable centroids, and sends it as a five-beat record on a 16-bit event bus. It is a flat
 IHP SG13G2 chip with 81 pads in a 100-lead QFP. Settings are reached over SPI.
 
-![Routed chip](runs/img/r31-routed.png)
+![Routed chip](runs/img/r32-routed.png)
 
-Release 1.5 (commit 8da4e54) is **signed off** and is the base for metal-only changes: run
-r31 printed `SIGNOFF PASS quelea: 29 passed`, and every own check of `make signoff` passed in
-the same run ([r31 record](runs/r31-release-1-5.rst)). `signoff run --release` on the same
+Release 1.6 (commit 92991ea) is **signed off** and is the base for metal-only changes: run
+r32 printed `SIGNOFF PASS quelea: 29 passed`, and every own check of `make signoff` passed in
+the same run ([r32 record](runs/r32-release-1-6.rst)). `signoff run --release` on the same
 database printed `SIGNOFF PASS quelea: 30 passed`, and a whole run of the same commit from a
-clean checkout gave the same final database and GDS (Releases). In release 1.5 the end of a
-pulse whose sums have stopped writes the baselines from the sample, so a quiet well whose
-background rises by a few counts holds the new background and reports its later pulses as a
-well without the rise does. The leaves of the receive fifo's clock tree are sized by load,
-which brings the clock network to 8.353 mW. Its outline, pads, macros and floorplan are
-release 1.4's, and its spare groups follow the same placement rule.
+clean checkout gave the same final database and GDS (Releases). In release 1.6 a positive
+residual below one baseline step still moves the baseline up by one eighth, so a closed well
+whose background rises by a few counts and stays, also during the `HOLDOFF` frames, holds the
+new background exactly within 8 frames per count and then reports its pulses as a well without
+the rise does. Its outline, pads, macros, floorplan and flow are release 1.5's.
 
 ## Targets and results
 
-Every figure comes from run r31 unless another run is named.
+Every figure comes from run r32 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.909 ns at `u_bank0_3.read_data_q[8]` (sram read path); hold +0.0978 ns, worst of func and shift at every corner, routed and extracted | [r31](runs/r31-release-1-5.rst) |
-| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.12 ns, hold +0.44 ns at the pins, slow corner | [r31](runs/r31-release-1-5.rst) |
-| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.23 to 1.85 ns at the pins | [r31](runs/r31-release-1-5.rst) |
-| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.74 to 7.95 ns at the slow corner | [r31](runs/r31-release-1-5.rst) |
-| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.80 ns; 8 chains shift on the final netlist | [r31](runs/r31-release-1-5.rst) |
-| sustained rate | at least 32.5 kframes/s (a beat in every 100 MHz `rx_clk` cycle) | every beat of gapless frames at 100 MHz taken, with no receive overflow and no dropped event, on RTL and on the routed netlist; that is 32,552 frames/s | [r31](runs/r31-release-1-5.rst) |
-| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r31](runs/r31-release-1-5.rst) |
-| size | about 31,000 standard cells | 31,536 logic cells; 49,951 placed with scan, tree, repair, antenna and spare cells | [r31](runs/r31-release-1-5.rst) |
-| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 54.4% routed; die 2,956 um (8.738 mm2) | [r31](runs/r31-release-1-5.rst) |
-| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.240 / 0.183 / 0.164 ns spread, gated +0.030 / +0.039 / +0.045 ns (slow, typical, fast); srams 0.682 to 0.774 ns ahead at the slow corner | [r31](runs/r31-release-1-5.rst) |
-| data transition | at most 1.0 ns on every data pin in both modes | slowest 0.994 ns at the slow corner in both modes (`make transition-check`); sign-off judges the data of `clk` and `rx_clk` | [r31](runs/r31-release-1-5.rst) |
-| spare cells | complete groups within 150 um of every logic cell | 123 groups of 13 cells, 23,879 um2 (3.67% of the logic cells' area), farthest logic cell 143.9 um | [r31](runs/r31-release-1-5.rst) |
-| power | at least 20% under release 1.1's 67.51 mW | 44.303 mW (-34.4%), clock network 8.353 mW | [r31](runs/r31-release-1-5.rst) |
-| clock network power | at most 2% over release 1.2's 8.822 mW, that is 8.998 mW | 8.353 mW (-5.3% against release 1.2): met | [r31](runs/r31-release-1-5.rst) |
-| coverage | 90% of lines and branches | 100.0% lines, 99.2% branches | [r31](runs/r31-release-1-5.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r31](runs/r31-release-1-5.rst) |
-| static IR drop | 3% per rail | 0.21% (2.58 mV) at 44.303 mW | [r31](runs/r31-release-1-5.rst) |
-| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r31](runs/r31-release-1-5.rst) |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV | func: setup +0.908 ns at `u_bank1_3.read_data_q[9]` (sram read path); hold +0.1000 ns, worst of func and shift at every corner, routed and extracted | [r32](runs/r32-release-1-6.rst) |
+| receive clock | 100 MHz, input 1.5 to 6.5 ns | setup +3.13 ns, hold +0.43 ns at the pins, slow corner | [r32](runs/r32-release-1-6.rst) |
+| event bus | 60 MHz forwarded, output 1.0 to 7.5 ns, 8 pF | met at every corner, data-to-clock skew -0.23 to 1.94 ns at the pins | [r32](runs/r32-release-1-6.rst) |
+| SPI | 20 MHz, 40% of the period | met at every corner, `spi_miso` clock-to-output 6.61 to 7.83 ns at the slow corner | [r32](runs/r32-release-1-6.rst) |
+| scan | eight chains, shift at 20 MHz | shift mode met at every corner with `scan_en` timed, worst +18.35 ns; 8 chains shift on the final netlist | [r32](runs/r32-release-1-6.rst) |
+| sustained rate | at least 32.5 kframes/s (a beat in every 100 MHz `rx_clk` cycle) | every beat of gapless frames at 100 MHz taken, with no receive overflow and no dropped event, on RTL and on the routed netlist; that is 32,552 frames/s | [r32](runs/r32-release-1-6.rst) |
+| write-back bound | at most 7 cycles after the read address | 6 cycles on RTL and on the routed netlist | [r32](runs/r32-release-1-6.rst) |
+| size | about 31,000 standard cells | 31,542 logic cells; 49,930 placed with scan, tree, repair, antenna and spare cells | [r32](runs/r32-release-1-6.rst) |
+| floorplan | square core at 52%, die at most 8.74 mm2 | 2,199.84 um core, 52.0% sized, 54.4% routed; die 2,956 um (8.738 mm2) | [r32](runs/r32-release-1-6.rst) |
+| clock plan | registers of `clk` within 0.35 ns, gated within 0.10 ns of the plain ones, srams 0.5 to 0.9 ns ahead | 0.238 / 0.174 / 0.167 ns spread, gated +0.004 / +0.015 / +0.021 ns (slow, typical, fast); srams 0.668 to 0.803 ns ahead at the slow corner | [r32](runs/r32-release-1-6.rst) |
+| data transition | at most 1.0 ns on every data pin in both modes | slowest 0.978 ns at the slow corner in both modes (`make transition-check`); sign-off judges the data of `clk` and `rx_clk` | [r32](runs/r32-release-1-6.rst) |
+| spare cells | complete groups within 150 um of every logic cell | 127 groups of 13 cells, 24,656 um2 (3.77% of the logic cells' area), farthest logic cell 144.6 um | [r32](runs/r32-release-1-6.rst) |
+| power | at least 20% under release 1.1's 67.51 mW | 44.481 mW (-34.1%), clock network 8.638 mW | [r32](runs/r32-release-1-6.rst) |
+| clock network power | at most 2% over release 1.2's 8.822 mW, that is 8.998 mW | 8.638 mW (-2.1% against release 1.2): met | [r32](runs/r32-release-1-6.rst) |
+| coverage | 90% of lines and branches | 100.0% lines, 99.2% branches | [r32](runs/r32-release-1-6.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | [r32](runs/r32-release-1-6.rst) |
+| static IR drop | 3% per rail | 0.22% (2.62 mV) at 44.481 mW | [r32](runs/r32-release-1-6.rst) |
+| DRC, LVS | no violation | DRC 0 markers (the kit's decks and density); LVS clean; 0 router violations | [r32](runs/r32-release-1-6.rst) |
 
 All runs are listed in [runs/runs.rst](runs/runs.rst). Open items stand in
 [signoff/pending](signoff/pending). Each mode's worst slack is given as sign-off reports it:
-func +0.909 ns (above), shift +18.80 ns at `ev_data[0]` (r31).
+func +0.908 ns (above), shift +18.35 ns at `ev_data[1]` (r32).
 
-## Release 1.5 against release 1.4
+## Release 1.6 against release 1.5
 
-Release 1.5 changes the lane's rule at the end of a pulse whose sums have stopped (commit
-71fa6da) and sizes the leaves of the receive fifo's clock tree by load (commit 8da4e54). The
-figures of its run r31 against release 1.4's run r29:
+Release 1.6 changes the lane's baseline step (commit aed6119) and adds the reset_core phase
+that covers it (commit 92991ea). The figures of its run r32 against release 1.5's run r31:
 
-| figure | r29 (release 1.4) | r31 (release 1.5) | target |
+| figure | r31 (release 1.5) | r32 (release 1.6) | target |
 |---|---|---|---|
 | sign-off and own checks | SIGNOFF PASS 29, every own check | SIGNOFF PASS 29, every own check | the same: met |
-| worst setup, func, slow | +0.967 ns | +0.909 ns | at least +0.42 ns: met |
-| worst hold | +0.0994 ns (func, fast); shift +0.1003 ns | +0.0978 ns (func, fast, `u_classifier.g_result[12].result_q[17]`); shift +0.1015 ns | at least +0.08 ns: met |
-| `power_mw` | 45.223 mW | 44.303 mW (-2.03%) | |
-| `clock_power_mw` | 9.202 mW | 8.353 mW (-9.23%) | at most 8.998 mW (2% over release 1.2): met |
-| tree buffers and delay cells | 1,537 cells, 9.027 mW | 1,476 cells, 8.207 mW | |
-| logic cells, placed cells | 31,505, 49,858 | 31,536, 49,951 | |
-| receive bus at the pins, slow: setup, hold | +1.62 ns, +0.44 ns | +3.12 ns, +0.44 ns | met, positive |
-| spare cells | 123 groups, 23,879 um2 (3.66%), farthest 145.8 um | 123 groups, 23,879 um2 (3.67%), farthest 143.9 um | every logic cell within 150 um of a complete group |
-| tie cells | 3,881, farthest pin 59.5 um | 3,869, farthest pin 57.2 um | reach 60 um |
-| slowest data edge, slow corner | 0.998 ns | 0.994 ns | at most 1.0 ns: met |
-| clock plan, slow: spread / srams ahead / gated | 0.219 ns / 0.667 to 0.798 ns / +0.001 ns | 0.240 ns / 0.682 to 0.774 ns / +0.030 ns | 0.35 ns / 0.5 to 0.9 ns / 0.10 ns |
+| worst setup, func, slow | +0.909 ns | +0.908 ns | at least +0.42 ns: met |
+| worst hold | +0.0978 ns (func, fast); shift +0.1015 ns | +0.1000 ns (shift, fast, `u_bank0_5.read_data_q[4]` to `u_bank0_4.read_data_q[53]`); func +0.1004 ns | at least +0.08 ns: met |
+| `power_mw` | 44.303 mW | 44.481 mW (+0.40%) | |
+| `clock_power_mw` | 8.353 mW | 8.638 mW (+3.41%) | at most 8.998 mW (2% over release 1.2): met |
+| tree buffers and delay cells | 1,476 cells, 8.207 mW | 1,517 cells, 8.414 mW | |
+| logic cells, placed cells | 31,536, 49,951 | 31,542, 49,930 | |
+| receive port skew, slow (sign-off) | 0.368 ns | 0.491 ns | at most 0.5 ns: met |
+| receive bus at the pins, slow: setup, hold | +3.12 ns, +0.44 ns | +3.13 ns, +0.43 ns | met, positive |
+| spare cells | 123 groups, 23,879 um2 (3.67%), farthest 143.9 um | 127 groups, 24,656 um2 (3.77%), farthest 144.6 um | every logic cell within 150 um of a complete group |
+| tie cells | 3,869, farthest pin 57.2 um | 3,898, farthest pin 50.7 um | reach 60 um |
+| slowest data edge, slow corner | 0.994 ns | 0.978 ns | at most 1.0 ns: met |
+| clock plan, slow: spread / srams ahead / gated | 0.240 ns / 0.682 to 0.774 ns / +0.030 ns | 0.238 ns / 0.668 to 0.803 ns / +0.004 ns | 0.35 ns / 0.5 to 0.9 ns / 0.10 ns |
 | sustained rate, write-back | every beat of gapless frames, 6 cycles | every beat of gapless frames, 6 cycles | a beat every `rx_clk` cycle, 7 cycles |
-| IR drop, DRC, LVS | 0.22%, 0, clean | 0.21%, 0, clean | 3%, none, clean |
+| IR drop, DRC, LVS | 0.21%, 0, clean | 0.22%, 0, clean | 3%, none, clean |
 
 ## Power recovery
 
@@ -116,7 +115,7 @@ any net still read in parts.
 
 ## Spare cells
 
-Release 1.5 carries 123 complete groups of spare cells (1,599 cells, 23,879 um2, 3.67% of the
+Release 1.6 carries 127 complete groups of spare cells (1,651 cells, 24,656 um2, 3.77% of the
 logic cells' area), so that a logic fix found after the masks are made can go in as a change of
 the metal layers and vias only. A group holds two each of `sg13g2_nand2_1`, `sg13g2_nor2_1` and
 `sg13g2_inv_1`, and one each of `sg13g2_xnor2_1`, `sg13g2_mux2_1`, `sg13g2_a21oi_1`,
@@ -126,7 +125,7 @@ logic lies, in the band, the gap, the channels and the edge strips, and every lo
 core lies within 150 um of a complete group's centre. The specification's Spare cells section
 gives the mix, its reasons and the placement rule.
 
-![Spare groups](runs/img/r31-spares.png)
+![Spare groups](runs/img/r32-spares.png)
 
 Every spare input is tied through the shared tie cells (the flip-flop's `RESET_B` high, every
 other input low) and every output is open. The gates carry `dont_touch`; the flip-flops stay
@@ -134,37 +133,39 @@ free for the clock tree builder. `make spare-check` judges the final database an
 `make signoff`. The views hold the list of spares (`quelea_chip_spares.txt`: instance, cell,
 place, group), generated by `flow/spare_list.py`.
 
-A metal-only change on release 1.5 starts from its final database, which a rebuild of commit
-8da4e54 with `THREADS=7` gives again (run r31c, Releases). It takes the nearest complete group,
+A metal-only change on release 1.6 starts from its final database, which a rebuild of commit
+92991ea with `THREADS=7` gives again (run r32c, Releases). It takes the nearest complete group,
 moves the inputs it needs from their tie net to the logic and connects the output, leaving every cell where it is.
 An added register takes its clock from the nearest leaf net of its domain and joins a chain
 between two neighbours by `SCD` and `Q`. Sign-off's `frozen` check, with `base_layers` kept
-against release 1.5's final database, then shows that only metal and vias changed.
+against release 1.6's final database, then shows that only metal and vias changed.
 
 ## Releases
 
-Release 1.5 is commit 8da4e54, the base for metal-only changes. Its views, the spare-cell list
+Release 1.6 is commit 92991ea, the base for metal-only changes. Its views, the spare-cell list
 among them, are built by `make views` and listed in the integration guide's Hand-off views. Run
-r31 gave its database and judged it with `make signoff THREADS=7 SIGNOFF_FLAGS=--record`:
-SIGNOFF PASS and every own check passed. `signoff run --release` on the same database, in a
-folder of its own, printed SIGNOFF PASS, 30 passed, its record check comparing the run with the
-`runs/signoff.csv` that r31's recorded run had just written. Run r31c built the commit from a
-clean checkout with an empty build folder (`make gds THREADS=7`), and `make base-compare
-BASE_BUILD=...` found its final database and GDS equal to r31's (r31 record). The database
-therefore comes back from its commit, with the same thread count, for the `frozen` check of
-the change that follows. No ECO script or patch was written for the logic change of release
-1.5: it went in through a whole run, so no such script stands in the tree.
+r32 built its database from an empty build folder (`make gds THREADS=7`) and judged it with
+`make signoff THREADS=7 SIGNOFF_FLAGS=--record`: SIGNOFF PASS and every own check passed.
+`signoff run --release` on the same database, in a folder of its own, printed SIGNOFF PASS, 30
+passed, its record check comparing the run with the `runs/signoff.csv` that r32's recorded run
+had written. Run r32c built the commit from a clean checkout with an empty build folder at the
+same time, and `make base-compare BASE_BUILD=...` found its final database and GDS equal to
+r32's (r32 record). The database therefore comes back from its commit, with the same thread
+count, for the `frozen` check of the change that follows. The logic change of release 1.6 went
+in through a whole run, not as an ECO on release 1.5, so no ECO script or patch was written
+for it and none stands in the tree.
 
-Release 1.4 is commit 07f5742 (run r29, SIGNOFF PASS and every own check; `--release` SIGNOFF
-PASS, 30 passed; its twin r29c gave the same database and GDS), release 1.3 is commit 6080e0b
-(run r28, SIGNOFF PASS and every own check; `--release` SIGNOFF PASS, 30 passed), release 1.2 is
-commit 2201ec2 (run r23; `--release` SIGNOFF PASS, 30 passed) and release 1.1 is commit 9ba32fa
-(run r12; `--release` SIGNOFF PASS, 30 passed). Each of these is rebuilt from its own commit,
-whose flow differs from main's: `git checkout 07f5742` (or 6080e0b, 2201ec2, 9ba32fa) in a fresh
-clone, then `make signoff` with an empty build folder and the thread count of its run,
-`THREADS=7` for releases 1.4 and 1.3 (as in r29 and r28), `THREADS=12` for release 1.2 (r23) and
-`THREADS=8` for release 1.1 (r12). Run r28b rebuilt release 1.3 this way and gave r28's
-database byte for byte, and run r13 rebuilt release 1.1 and matched r12 to the last digit.
+Release 1.5 is commit 8da4e54 (run r31, SIGNOFF PASS and every own check; `--release` SIGNOFF
+PASS, 30 passed; its twin r31c gave the same database and GDS), release 1.4 is commit 07f5742
+(run r29, the same, with its twin r29c), release 1.3 is commit 6080e0b (run r28, SIGNOFF PASS
+and every own check; `--release` SIGNOFF PASS, 30 passed), release 1.2 is commit 2201ec2 (run
+r23; `--release` SIGNOFF PASS, 30 passed) and release 1.1 is commit 9ba32fa (run r12;
+`--release` SIGNOFF PASS, 30 passed). Each of these is rebuilt from its own commit, whose RTL or
+flow differs from main's: `git checkout 8da4e54` (or 07f5742, 6080e0b, 2201ec2, 9ba32fa) in a
+fresh clone, then `make signoff` with an empty build folder and the thread count of its run,
+`THREADS=7` for releases 1.5, 1.4 and 1.3 (as in r31, r29 and r28), `THREADS=12` for release
+1.2 (r23) and `THREADS=8` for release 1.1 (r12). Run r28b rebuilt release 1.3 this way and gave
+r28's database byte for byte, and run r13 rebuilt release 1.1 and matched r12 to the last digit.
 
 ## Known limits
 
@@ -185,14 +186,19 @@ database byte for byte, and run r13 rebuilt release 1.1 and matched r12 to the l
   the whole design also reaches the output ports, which sign-off judges at the bond pads' pins
   and cannot exempt (r25).
 - A release's database comes back exactly from its commit with the thread count of its run
-  (`THREADS=7` for releases 1.3, 1.4 and 1.5); other thread counts were not tried.
+  (`THREADS=7` for releases 1.3 to 1.6); other thread counts were not tried.
 - The clock latency of `clk` is about 3.1 ns at the slow corner, since the tree stage's
   matching and the routed balancing add delay cells rather than remove them.
 - `repair_timing -recover_power` is not used: after the tree it broke the flow's slew margin on
   285 nets, and `repair_design` then added 433 buffers (design review, case 28).
 - The mend stage moves a cell of a split net and shifts the neighbours of a new diode by up to
   a few microns. In r29 it moved a spare `xnor2` 11 um within its group and three cells beside
-  the diode, and in r31 the same `xnor2` to the same place, with no diode.
+  the diode, and in r31 the same `xnor2` to the same place, with no diode. In r32 it found
+  nothing to mend.
+- Sign-off's receive port skew passes with 9 ps to spare (0.491 ns at the slow corner, at most
+  0.5 ns, r32). The tree stage sizes the leaves of the receive fifo's tree by load and does not
+  look at the skew of the capture registers against the domain's mean, and no check of the flow
+  judges it before sign-off, so a later run can fail it there, as r30 did.
 
 ## Tools
 
@@ -258,7 +264,8 @@ registers across the band. One RTL change followed the power review of release 1
 `make hold-activity`): commit 09f861f puts a clock gate on each entry of the two event queues
 and on the register file's settings and counters, whose registers held their value in nearly
 every cycle of the sign-off workload. Each gate is enabled by the load condition that the RTL
-already had, and the locked testbench passes unchanged. Two RTL changes in the lane followed the
-design review's cases 34 and 35. Once its sums stop, a pulse follows the background again, and
-its end writes the baselines from the sample, so a well whose background rises and stays holds
-the new background and reports its later pulses as a well without the rise does.
+already had, and the locked testbench passes unchanged. Three RTL changes in the lane followed the
+design review's cases 34 to 36. Once its sums stop, a pulse follows the background again, and
+its end writes the baselines from the sample. A positive residual below one baseline step moves
+the baseline up by one eighth. A well whose background rises and stays therefore holds the new
+background and reports its later pulses as a well without the rise does.
