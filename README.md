@@ -15,7 +15,7 @@ r32 printed `SIGNOFF PASS quelea: 29 passed`, and every own check of `make signo
 the same run ([r32 record](runs/r32-release-1-6.rst)). `signoff run --release` on the same
 database printed `SIGNOFF PASS quelea: 30 passed`, and a whole run of the same commit from a
 clean checkout gave the same final database and GDS (Releases). In release 1.6 a positive
-residual below one baseline step still moves the baseline up by one eighth, so a closed well
+residual below one baseline step moves the baseline up by one eighth, so a closed well
 whose background rises by a few counts and stays, also during the `HOLDOFF` frames, holds the
 new background exactly within 8 frames per count and then reports its pulses as a well without
 the rise does. Its outline, pads, macros, floorplan and flow are release 1.5's.
